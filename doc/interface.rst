@@ -1,0 +1,528 @@
+Interface specification
+=======================
+
+alewife-cmt tags muons that cross one collection plane of 480 wires from
+cathode to anode. Hits from the hit finder vote in a Hough space of
+``4 x LANES`` angle bins by 128 rho bins, spread over ``LANES`` vote lanes.
+At each time-slice marker the bins whose count reached the threshold become
+candidates. The fitter replays the stored hits of each candidate, fits a line
+with one trimmed refit, checks the span and sends a 64-bit record to the link
+macro on ``link_clk``. Register reads return on the same output link.
+
+This page states what is seen at the ports and in the registers. The base
+revision is built with ``LANES = 8``. Cycle numbers are ``core_clk`` edges
+counted from the edge at which a word is accepted (edge 0), unless another
+clock is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - Output link clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - Output link reset, active low, asserted asynchronously
+   * - ``hit_data``
+     - in
+     - 32
+     - core_clk
+     - Hit or packet payload
+   * - ``hit_type``
+     - in
+     - 2
+     - core_clk
+     - 0 hit, 1 time-slice marker, 2 register write, 3 register read
+   * - ``hit_valid``
+     - in
+     - 1
+     - core_clk
+     - Word offered
+   * - ``hit_ready``
+     - out
+     - 1
+     - core_clk
+     - Word can be accepted (driven by a register)
+   * - ``cand_data``
+     - out
+     - 64
+     - link_clk
+     - Track record or readback word
+   * - ``cand_kind``
+     - out
+     - 1
+     - link_clk
+     - 0 track record, 1 readback word
+   * - ``cand_valid``
+     - out
+     - 1
+     - link_clk
+     - Output word valid (driven by a register)
+   * - ``cand_ready``
+     - in
+     - 1
+     - link_clk
+     - Link macro takes the word
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Both links use valid and ready. A word moves at a rising edge of its clock
+at which valid and ready are both high. ``hit_valid`` may fall before the
+word is accepted. ``cand_valid`` stays high and ``cand_data`` and
+``cand_kind`` stay unchanged from the edge at which a word is first offered
+until the edge at which it is taken.
+
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. The chains are
+stitched after placement (chain 7 holds the ``link_clk`` domain, chains 0
+to 6 the ``core_clk`` domain). ``scan_en`` and ``test_mode`` are 0 in
+functional operation.
+
+Input words
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hit_type``
+     - Word
+     - ``hit_data`` fields
+   * - 0
+     - Hit
+     - wire [31:23] (0 to 479), tick [22:9], charge [8:0]
+   * - 1
+     - Time-slice marker
+     - ignored
+   * - 2
+     - Register write
+     - address [31:24], value [23:0]
+   * - 3
+     - Register read
+     - address [31:24], [23:0] ignored
+
+``hit_ready`` is high in every cycle in which the ingress can accept a word.
+After an acceptance at edge 0 it is low until edge 3 and high again from
+edge 3 on, so the next word can be accepted at edge 4 at the earliest. A
+source that offers a word in every cycle therefore sees exactly one
+acceptance every 4 cycles. ``hit_ready`` is also low while ``core_rst_n`` is
+asserted, during the bank clear that follows a core reset, and while a read
+answer waits for space in the output link (see `Register reads`_).
+
+The tick is the hit finder's 14-bit drift-time count. It runs freely and
+wraps from 16,383 to 0. Votes and fits are continuous across the wrap (see
+`Vote`_ and `Fit`_).
+
+Registers
+---------
+
+A register write takes effect for exactly the words accepted after it.
+Every register is cleared to its reset value by the core reset. Writes to
+read-only or unused addresses are accepted and ignored; reads of unused
+addresses return 0. Values are right-aligned in the 24-bit write field and
+in the 32-bit readback value, and bits above a register's width are ignored
+on write and read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Width
+     - Reset
+     - Access
+     - Description
+   * - 0x00 + a
+     - ``COS[a]``
+     - 16, signed
+     - 0
+     - RW
+     - Wire coefficient of angle bin a (a from 0 to 4 x LANES - 1)
+   * - 0x20 + a
+     - ``SIN[a]``
+     - 16, signed
+     - 0
+     - RW
+     - Tick coefficient of angle bin a
+   * - 0x40
+     - ``THRESHOLD``
+     - 12
+     - 64
+     - RW
+     - Vote count at which a bin is flagged
+   * - 0x41
+     - ``DECAY``
+     - 2
+     - 1
+     - RW
+     - Right shift of count and charge sum per slice of age
+   * - 0x42
+     - ``CHARGE_SHIFT``
+     - 3
+     - 4
+     - RW
+     - Right shift of a hit's charge before it is added
+   * - 0x48
+     - ``BAND``
+     - 16
+     - 8192
+     - RW
+     - Half-width of the fit band, in rho units (1/128 tick)
+   * - 0x49
+     - ``TRIM``
+     - 8
+     - 32
+     - RW
+     - Largest residual kept for the refit, in 1/16 wire
+   * - 0x4A
+     - ``MIN_HITS``
+     - 9
+     - 16
+     - RW
+     - Fewest hits for a fit and for the refit
+   * - 0x4B
+     - ``SPAN_MIN``
+     - 14
+     - 4096
+     - RW
+     - Shortest accepted span, in ticks
+   * - 0x4C
+     - ``VETO_RATIO``
+     - 
+     - 0
+     - reserved
+     - Shower veto ratio. The base revision accepts a write and reads 0
+   * - 0x70
+     - ``SLICE``
+     - 8
+     - 0
+     - RO
+     - Markers accepted, modulo 256
+   * - 0x71
+     - ``HITS``
+     - 24
+     - 0
+     - RO
+     - Hits accepted, modulo 2^24
+   * - 0x72
+     - ``QUEUE_DROPS``
+     - 16
+     - 0
+     - RO
+     - Candidates lost to a full candidate queue (saturates)
+   * - 0x73
+     - ``FIT_DROPS``
+     - 16
+     - 0
+     - RO
+     - Queue entries dropped because their window is or would be overwritten (saturates)
+   * - 0x74
+     - ``FIT_REJECTS``
+     - 16
+     - 0
+     - RO
+     - Fits that ended without a record (saturates)
+   * - 0x75
+     - ``RECORDS``
+     - 16
+     - 0
+     - RO
+     - Track records written into the output FIFO (saturates)
+   * - 0x7F
+     - ``ID``
+     - 16
+     - 0x0100 + LANES
+     - RO
+     - Revision [15:8] (1 for the base revision), LANES [7:0]
+
+Coefficients of angle bins at or above ``4 x LANES`` do not exist: writes are
+ignored and reads return 0.
+
+Register reads
+--------------
+
+A read returns one readback word on the output link, with ``cand_kind`` = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:56]
+     - Register address
+   * - [55:32]
+     - 0
+   * - [31:0]
+     - Value
+
+A read returns the value as left by every word accepted before it. The
+status counters are sampled at edge 2 after the read's acceptance, so a read
+of a counter sees every event up to then. Readback words leave in the order
+of their reads. Their order against track records is free.
+
+A read accepted while the output FIFO has room never delays the next word.
+While an answer waits because the FIFO write side shows full, ``hit_ready``
+stays low. The ingress holds up to two answers, so no read is ever lost.
+
+Vote
+----
+
+Each lane L owns the angle bins ``a = 4L + k`` for positions k from 0 to 3,
+and one accumulator bank of 512 words at address ``{k, rho}``. A hit visits
+its four positions on four consecutive cycles (position k at edge 2 + k),
+with the coefficients of bin ``4L + k``:
+
+* ``rho_raw = wire x COS[a] + tick x SIN[a]``, with wire and tick unsigned
+  and the coefficients signed, in full precision. One rho unit is 1/128 tick
+  when ``SIN[a]`` is 128.
+* ``rho = rho_raw[20:14]``, so the rho bins wrap modulo 2^21 rho units and
+  every vote lands in a bin.
+
+A tick wrap adds ``16,384 x SIN[a]`` to ``rho_raw``. This is a multiple of
+2^21 whenever ``SIN[a]`` is a multiple of 128, so with such tick
+coefficients (the intercept form, ``SIN[a]`` = 128) a track that crosses the
+wrap votes in one bin. With other tick coefficients a track that crosses the
+wrap splits between two bins.
+
+A bank word holds the count [31:20], the charge sum [19:8] and the slice
+stamp [7:0]. The current slice ``S`` starts at 0 and advances by one (modulo
+256) with each marker. A vote on a word with stamp ``s``:
+
+* ``age = (S - s) mod 256``
+* ``decay(x) = x >> min(DECAY x age, 12)``
+* count becomes ``min(4095, decay(count) + 1)``
+* charge sum becomes ``min(4095, decay(charge) + (charge_in >> CHARGE_SHIFT))``
+* stamp becomes ``S``
+
+Decay composes: decaying by one age and then another equals decaying by
+their sum. A vote whose new count is at or above ``THRESHOLD`` is flagged.
+
+The next hit can vote the same bin four cycles later, and it sees this vote.
+No read of a bank ever samples an address whose write is still in flight.
+
+Scrub
+~~~~~
+
+Every marker advances ``S`` and then sends four scrub words through each
+lane, in the positions that a hit would use. Scrub word k reads the word at
+``{k, M}``, where ``M`` is the lane's 7-bit count of earlier markers since
+the core reset, applies the decay to the new ``S``, and writes it back with
+stamp ``S`` and no vote. A scrub is never flagged. Every word is scrubbed
+once every 128 markers, so no stamp is ever more than 128 slices old and
+the age is exact.
+
+Candidates
+----------
+
+For each lane the peak finder keeps one entry for the current slice: the
+flagged bin with the highest count. A flagged vote replaces the entry unless
+the entry holds a different bin with a higher count, so repeats of one bin
+merge and the entry keeps the latest count of its bin. Each entry carries
+its bin's coefficients as they were at the vote.
+
+A marker closes the slice. Its batch holds every flagged vote of the hits
+accepted before it and none of those after it. The lanes' entries are
+inserted into the 8-entry candidate queue in lane order, each lane with
+its own entry at edge 13 + L after the marker's acceptance. An entry that
+finds the queue full is dropped and counted in ``QUEUE_DROPS``. The fitter
+settings (``BAND``, ``TRIM``, ``MIN_HITS``, ``SPAN_MIN``) in force for the
+words accepted before the marker are copied into each entry of its batch.
+A bin still at or above the threshold after the marker is offered again at
+the next marker if it is voted and flagged in that slice.
+
+Hit store
+---------
+
+Every hit is written into a ring of 1,024 hits at edge 2 after its
+acceptance. The ring address of the first hit after a core reset is 0, and
+the address advances by one per hit. The fill count ``F`` counts hits since
+the core reset and saturates at 1,024. Markers and packets are not stored.
+
+Each queue entry records the ring address ``E`` that the first hit after its
+marker takes, and the fill count ``F`` at the marker. Its window is the
+``N = min(256, F)`` hits before ``E``, at addresses ``E - 1`` down to ``E - N``
+(modulo 1,024). The entry's age is the number of hits written since its
+marker.
+
+Fit
+---
+
+The fitter takes the head of the queue at the edge after the entry is
+inserted, or at the edge after its previous fit ends, whichever is later.
+It starts the fit only if ``age + 321 <= 1024 - N`` at the take. Otherwise
+the entry is removed at its take edge and counted in ``FIT_DROPS``. Because
+a fit lasts 1,280 cycles and at most 321 hits can arrive in that time, every
+started fit reads an intact window, whatever backpressure or stall came
+before it.
+
+A fit lasts exactly 1,280 cycles from its take to the edge at which its
+record is offered to the output FIFO. A fit that ends without a record is
+counted in ``FIT_REJECTS`` at that same point. At one hit every 4 cycles a
+marker's batch therefore gets two fits: the first starts at an age of a few
+hits, the second at about 325, and the third would start at about 645,
+above the limit of 447, so it and the rest of the batch are dropped.
+
+The fit uses integer arithmetic throughout. ``tdiv(x, y)`` is division with
+``y > 0``, rounded toward zero. Hits are visited newest first, from ``E - 1``
+down to ``E - N``, in three passes over the same window.
+
+Band test
+  ``d = (rho_raw - (rho x 2^14 + 2^13)) mod 2^21``, taken as a signed 21-bit
+  value, with ``rho_raw`` from the entry's coefficients and the hit's wire and
+  tick. The hit is in band if ``|d| <= BAND``.
+
+Coordinates
+  ``w`` is the hit's wire. ``tref`` is the tick of the first in-band hit of
+  the first pass, and ``u = (tick - tref) mod 2^14`` taken as a signed 14-bit
+  value, so a track of less than 8,192 ticks is continuous across the tick
+  wrap.
+
+Line
+  For hits with sums ``n``, ``Su``, ``Sw``, ``Suu``, ``Suw``: ``D = n x Suu - Su^2``.
+  If ``n < MIN_HITS`` or ``D <= 0`` the fit ends without a record.
+  Otherwise ``m = tdiv((n x Suw - Su x Sw) x 4096, D)``, limited to
+  [-2^23, 2^23 - 1], and ``c = tdiv(Sw x 4096 - m x Su, n)``, limited to
+  [-2^31, 2^31 - 1]. The line is ``w = (c + m x u) / 4096``.
+
+Pass 1
+  Sums over the in-band hits give line 1 (``m1``, ``c1``).
+
+Pass 2
+  For each in-band hit, ``e1 = |w x 4096 - (c1 + m1 x u)|``. The hit is kept
+  if ``e1 <= TRIM x 256``. Sums over the kept hits give line 2 (``m2``,
+  ``c2``), with ``n2`` kept hits, and ``umin`` and ``umax`` are the least and
+  greatest ``u`` of a kept hit.
+
+Pass 3
+  For each kept hit, ``e2 = |w x 4096 - (c2 + m2 x u)|``, summed into ``Se``.
+
+Result
+  ``span = umax - umin``. If ``span < SPAN_MIN`` the fit ends without a
+  record. Otherwise the record carries ``t0 = (tref + umin) mod 2^14``,
+  ``span``, the entry's angle bin ``4L + k``, its rho bin and count, and
+  ``residual = min(1023, tdiv(Se, n2) >> 8)`` in 1/16 wire.
+
+Track record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [63:50]
+     - ``t0``
+     - Tick at the anode end of the track
+   * - [49:36]
+     - ``span``
+     - Ticks from the anode end to the cathode end
+   * - [35:31]
+     - ``angle``
+     - Angle bin ``4L + k``
+   * - [30:24]
+     - ``rho``
+     - Rho bin
+   * - [23:12]
+     - ``votes``
+     - Bin count at its last flagged vote in the slice
+   * - [11:2]
+     - ``residual``
+     - Mean absolute residual about the refit line, in 1/16 wire
+   * - [1:0]
+     - ``flags``
+     - Reserved for the shower veto, 0 in the base revision
+
+Output link
+-----------
+
+Track records and readback words pass through an 8-entry asynchronous FIFO
+into the output register that drives ``cand_``. When a readback word and a
+record are ready in the same cycle, the readback word is written first and
+the record in the next cycle. While the FIFO is full the fitter holds its
+record and starts no new fit.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. With ``test_mode`` at 1 the
+synchronizers are bypassed, so the reset pins act directly and a shift never
+resets a flop. Each reset must be held low for at least 4 cycles of
+``core_clk`` and 4 cycles of ``link_clk`` (40 ns). Both clocks must run
+while a reset is asserted and afterwards.
+
+Core reset alone
+  Every core register returns to its reset value, including the
+  configuration registers and the status counters. The candidate queue is
+  emptied and a fit in progress is abandoned. ``hit_ready`` falls with the
+  reset and stays low until the core side has cleared all 512 words of every
+  bank through its write port, about 520 cycles after ``core_rst_n`` rises.
+  The first word offered then is accepted normally. The hit store is not
+  cleared: the fill count limits every window to hits written since the
+  reset. On the link side a word that already stands in the output register
+  stays there until it is taken, and the FIFO entries behind it are
+  discarded.
+
+Link reset alone
+  ``cand_valid`` falls with the reset. The output register and the FIFO
+  entries are discarded. Configuration, votes, queue and fitter are kept.
+  From the edge at which the core side sees the reset until both sides have
+  cleared the FIFO pointers, the FIFO shows full to the core side, so the
+  fitter holds its record and a read answer waits (with ``hit_ready`` low
+  while it waits). After the link reset ends, the held record and answers
+  come out in order, followed by the rest.
+
+Both resets
+  Both of the above. Every port is idle until the bank clear ends.
+
+No port accepts a transfer while the logic behind it is in reset:
+``hit_ready`` is low while the core side is in reset and ``cand_valid`` is
+low while the link side is in reset. The FIFO pointers are cleared only
+after both sides have seen the reset, by a request and an acknowledge
+through the synchronizers, and each side changes its half of the FIFO only
+at its own clock edge.
+
+Memories in test mode
+---------------------
+
+While ``test_mode`` is 1 every memory enable is held off, so a shift never
+writes a macro.
