@@ -10,7 +10,9 @@ with one trimmed refit, checks the span and sends a 64-bit record to the link
 macro on ``link_clk``. Register reads return on the same output link.
 
 This page states what is seen at the ports and in the registers. The base
-revision is built with ``LANES = 8``. Cycle numbers are ``core_clk`` edges
+revision is built with ``LANES = 6`` (24 angle bins), the count that the
+first synthesis gave for the planned size (see the run record of the first
+synthesis). Cycle numbers are ``core_clk`` edges
 counted from the edge at which a word is accepted (edge 0), unless another
 clock is named.
 
@@ -273,8 +275,9 @@ on write and read as 0.
      - RO
      - Revision [15:8] (1 for the base revision), LANES [7:0]
 
-Coefficients of angle bins at or above ``4 x LANES`` do not exist: writes are
-ignored and reads return 0.
+Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
+and 0x38 to 0x3F with six lanes) do not exist: writes are ignored and reads
+return 0.
 
 Register reads
 --------------

@@ -2,7 +2,7 @@
 import bisect
 import sys
 
-LANES = 8
+LANES = 6
 BINS = 4 * LANES
 RING = 1024
 WINDOW = 256

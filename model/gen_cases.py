@@ -29,10 +29,15 @@ STATUS = [THRESHOLD, DECAY, CHARGE_SHIFT, BAND, TRIM, MIN_HITS, SPAN_MIN, VETO_R
           SLICE, HITS, QUEUE_DROPS, FIT_DROPS, FIT_REJECTS, RECORDS, ID]
 
 
+HALF = BINS // 2
+QUEUE = 8
+
+
 # intercept form: SIN = 128 and COS = -128 x slope, so rho is the tick at wire 0
 def slope(angle):
-    size = 16 + 8 * (angle % 16)
-    return size if angle < 16 else -size
+    check(0 <= angle < BINS, "angle %d has no bin" % angle)
+    size = 16 + 8 * (angle % HALF)
+    return size if angle < HALF else -size
 
 
 def rho_for(angle, wire, tick):
@@ -153,7 +158,12 @@ class Stim:
         track.planted = self.total
         self.recent.append(track)
 
-    def plant(self, angle, first, count, low=0, high=16384, step=1, jitter=4, offset=64):
+    def plant(self, angle, first, count, **options):
+        placed = self.place(angle, first, count, **options)
+        check(placed is not None, "no clear start tick for angle %d" % angle)
+        return placed
+
+    def place(self, angle, first, count, low=0, high=16384, step=1, jitter=4, offset=64):
         # pick a start tick at which no recent track puts a hit in this band far from
         # this track, and this track puts none in theirs
         wires = range(first, first + step * count, step)
@@ -169,7 +179,7 @@ class Stim:
             if not any(track.spoils(other) or other.spoils(track) for other in self.recent):
                 self.keep(track)
                 return rho, points
-        raise AssertionError("no clear start tick for angle %d" % angle)
+        return None
 
     def hits(self, points, charge=None):
         for wire, tick in points:
@@ -236,7 +246,7 @@ def case_workload():
     stim.note("configuration")
     stim.program(threshold=30, decay=3, band=8192, trim=32, min_hits=16, span_min=4000)
 
-    plan = {1: (1, 40), 4: (6, 150), 6: (18, 120), 9: (11, 300), 12: (29, 100), 14: (3, 260)}
+    plan = {1: (1, 40), 4: (6, 150), 6: (HALF + 2, 120), 9: (11, 300), 12: (BINS - 3, 100), 14: (3, 260)}
     planted = []
     stim.note("traffic")
     for number in range(16):
@@ -282,18 +292,27 @@ def case_readback():
             stim.marker()
 
     stim.note("coefficients")
+    present = [base + angle for base in (0x00, 0x20) for angle in range(BINS)]
+    missing = [base + angle for base in (0x00, 0x20) for angle in range(BINS, 0x20)]
+    last_sin = 0x20 + BINS - 1
     rng = random.Random(22)
-    for address in range(0x00, 0x40):
+    for address in present:
         stim.write(address, rng.randrange(1 << 24))
-        stim.read(address)
-    for address in range(0x00, 0x40):
-        stim.write(address, 0xFF0000 | (address * 0x0421 + 0x8000) & 0xFFFF)
         stim.read(address)
     for pattern in (0x555555, 0xAAAAAA, 0xFFFFFF, 0x000000):
         stim.write(3, pattern)
         stim.read(3)
-        stim.write(0x3C, pattern)
-        stim.read(0x3C)
+        stim.write(last_sin, pattern)
+        stim.read(last_sin)
+    for address in present:
+        stim.write(address, 0xFF0000 | (address * 0x0421 + 0x8000) & 0xFFFF)
+        stim.read(address)
+
+    stim.note("coefficients of bins that do not exist")
+    for pattern in (0xFFFFFF, 0x5A5A5A):
+        for address in missing:
+            stim.write(address, pattern)
+            stim.read(address)
 
     stim.note("settings")
     settings = [THRESHOLD, DECAY, CHARGE_SHIFT, BAND, TRIM, MIN_HITS, SPAN_MIN]
@@ -319,13 +338,18 @@ def case_readback():
     for answer in model.answers:
         check((answer >> 32) & 0xFFFFFF == 0, "readback: bits 55:32 set")
         answers.setdefault(answer >> 56, []).append(answer & 0xFFFFFFFF)
-    check(answers[ID] == [0x0108] * len(answers[ID]), "readback: ID")
+    check(answers[ID] == [0x0100 + LANES] * len(answers[ID]), "readback: ID")
     check(set(answers[VETO_RATIO]) == {0}, "readback: VETO_RATIO")
     check(answers[HITS][-1] == 10 and answers[SLICE][-1] == 3, "readback: counters")
     for address in unused:
         check(set(answers[address]) == {0}, "readback: unused 0x%02x" % address)
     check(0xFFF in answers[THRESHOLD] and 0x3FFF in answers[SPAN_MIN], "readback: widths")
-    check(0xAAAA in answers[3] and 0x5555 in answers[0x3C], "readback: coefficient bits")
+    check(0xAAAA in answers[3] and 0x5555 in answers[last_sin], "readback: coefficient bits")
+    for address in missing:
+        check(len(answers[address]) == 4 and set(answers[address]) == {0}, "readback: missing bin 0x%02x" % address)
+    for address in present:
+        value = (address * 0x0421 + 0x8000) & 0xFFFF
+        check(answers[address][-2:] == [value, value], "readback: coefficient 0x%02x" % address)
     check(not model.records, "readback: unexpected record")
     return stim, model
 
@@ -355,17 +379,20 @@ def case_ordering():
     stim.marker()
     expected.append((1, rho, 33))
 
+    # each setting gets a bin of its own, in lanes 1 and up
+    angles = [4 * (1 + number % (LANES - 1)) + 1 + number // (LANES - 1) for number in range(7)]
+
     stim.note("threshold raised in the slot after the crossing hit")
-    rho, points = stim.plant(5, 120, threshold, jitter=3)
+    rho, points = stim.plant(angles[0], 120, threshold, jitter=3)
     stim.hits(points)
     stim.write(THRESHOLD, threshold + 6)
     stim.marker()
     stim.write(THRESHOLD, threshold)
-    expected.append((5, rho, threshold))
+    expected.append((angles[0], rho, threshold))
 
     stim.note("threshold lowered in the slot after a hit below it")
     stim.write(THRESHOLD, threshold + 6)
-    rho, points = stim.plant(9, 120, threshold, jitter=3)
+    rho, points = stim.plant(angles[1], 120, threshold, jitter=3)
     stim.hits(points)
     stim.write(THRESHOLD, threshold - 4)
     stim.marker()
@@ -373,21 +400,23 @@ def case_ordering():
 
     # one more tick per wire moves these wires by more than a rho bin
     stim.note("cosine written in the slot after the crossing hit")
-    rho, points = stim.plant(13, 200, threshold, jitter=3)
+    angle = angles[2]
+    rho, points = stim.plant(angle, 200, threshold, jitter=3)
     stim.hits(points)
-    stim.write(13, -128 * (slope(13) + 1))
+    stim.write(angle, -128 * (slope(angle) + 1))
     stim.marker()
-    stim.write(13, -128 * slope(13))
-    expected.append((13, rho, threshold))
+    stim.write(angle, -128 * slope(angle))
+    expected.append((angle, rho, threshold))
     stim.idle(6000)
 
     stim.note("sine written in the slot after the crossing hit")
-    rho, points = stim.plant(17, 120, threshold, low=4000, jitter=3)
+    angle = angles[3]
+    rho, points = stim.plant(angle, 120, threshold, low=4000, jitter=3)
     stim.hits(points)
-    stim.write(0x20 + 17, 129)
+    stim.write(0x20 + angle, 129)
     stim.marker()
-    stim.write(0x20 + 17, 128)
-    expected.append((17, rho, threshold))
+    stim.write(0x20 + angle, 128)
+    expected.append((angle, rho, threshold))
 
     # a full scrub sweep at decay 3 clears what earlier tracks left in the bin
     stim.note("decay written in the slot after the first hit of a slice")
@@ -395,37 +424,37 @@ def case_ordering():
     for _ in range(128):
         stim.marker()
     stim.write(DECAY, 0)
-    rho, points = stim.plant(21, 120, threshold, jitter=3)
+    rho, points = stim.plant(angles[4], 120, threshold, jitter=3)
     stim.hits(points[:-1])
     stim.marker()
     stim.hits(points[-1:])
     stim.write(DECAY, 3)
     stim.marker()
     stim.write(DECAY, 1)
-    expected.append((21, rho, threshold))
+    expected.append((angles[4], rho, threshold))
 
     stim.note("charge shift written in the slot after a hit")
-    rho, points = stim.plant(25, 120, threshold, jitter=3)
+    rho, points = stim.plant(angles[5], 120, threshold, jitter=3)
     stim.hits(points)
     stim.write(CHARGE_SHIFT, 0)
     stim.marker()
     stim.write(CHARGE_SHIFT, 4)
-    expected.append((25, rho, threshold))
+    expected.append((angles[5], rho, threshold))
 
     stim.note("marker in the slot after the crossing hit, then one more vote")
-    rho, points = stim.plant(29, 120, threshold + 1, jitter=3)
+    rho, points = stim.plant(angles[6], 120, threshold + 1, jitter=3)
     stim.hits(points[:-1])
     stim.marker()
     stim.hits(points[-1:])
     stim.marker()
-    expected.append((29, rho, threshold))
+    expected.append((angles[6], rho, threshold))
     stim.idle(7000)
 
     # the tracks sit 40 ticks off the bin centre, outside a band of 1000
     stim.note("fitter settings written in the slot after a marker")
-    pairs = [(MIN_HITS, 100, 2, 2, 18), (BAND, 1000, 8192, 7, 23), (TRIM, 0, 64, 10, 26),
-             (SPAN_MIN, 16383, 0, 15, 31)]
-    for number, (address, worse, good, kept, lost) in enumerate(pairs):
+    pairs = [(MIN_HITS, 100, 2, 2), (BAND, 1000, 8192, 7), (TRIM, 0, 64, 10), (SPAN_MIN, 16383, 0, 15)]
+    for number, (address, worse, good, kept) in enumerate(pairs):
+        lost = (kept + HALF) % BINS
         rho, points = stim.plant(kept, 120, 30, jitter=3, offset=104)
         stim.hits(points)
         stim.marker()
@@ -469,7 +498,7 @@ def case_scrub():
 
     stim.note("the same with decay 0")
     stim.write(DECAY, 0)
-    rho_b, points = stim.plant(22, 300, threshold)
+    rho_b, points = stim.plant(HALF + 6, 300, threshold)
     stim.hits(points[:-1])
     for _ in range(512):
         stim.marker()
@@ -481,7 +510,7 @@ def case_scrub():
     stim.end()
 
     model = run(stim)
-    check(signature(model) == [(22, rho_b, threshold)], "scrub: records %s" % signature(model))
+    check(signature(model) == [(HALF + 6, rho_b, threshold)], "scrub: records %s" % signature(model))
     check(clean(records(model)[0], points), "scrub: fit %s" % records(model)[0])
     return stim, model
 
@@ -491,34 +520,51 @@ def case_burst():
     stim.note("configuration")
     stim.program(threshold=24, decay=3, band=8192, trim=32, min_hits=16, span_min=500)
 
-    stim.note("eight tracks, one per lane")
+    stim.note("one track per lane")
     first = [stim.plant(4 * lane + 1, 60 + 40 * lane, 30) for lane in range(LANES)]
     stim.hits([stim.noise() for _ in range(40)])
     for rho, points in first:
         stim.hits(stim.mix(points, 2))
     stim.marker()
 
-    stim.note("eight more while the queue is full")
+    # the second marker comes about 1,000 cycles after the first, before the
+    # first batch's second take, so the queue still holds LANES - 1 entries
+    stim.note("one more per lane while the queue holds the first batch")
     stim.recent = stim.recent[-1:]
-    second = [stim.plant(4 * lane + 2, 80 + 40 * lane, 30) for lane in range(LANES)]
-    for rho, points in second:
+    # a lane whose track at position 2 cannot be kept clear of the others takes position 3
+    second = []
+    for lane in range(LANES):
+        for angle in (4 * lane + 2, 4 * lane + 3):
+            placed = stim.place(angle, 80 + 40 * lane, 30)
+            if placed is not None:
+                second.append((angle, *placed))
+                break
+        check(len(second) == lane + 1, "burst: no clear track in lane %d" % lane)
+    stim.hits([stim.noise() for _ in range(250 - 31 * LANES)])
+    for angle, rho, points in second:
         stim.hits(stim.mix(points, 1))
     stim.marker()
 
     stim.note("full rate through the fits")
     stim.hits([stim.noise() for _ in range(420)])
-    stim.idle(3000)
+    queued = QUEUE - (LANES - 1)
+    stim.idle(3000 + 1300 * (queued - 1))
     stim.status()
     stim.end()
 
     model = run(stim)
     seen = [(record["angle"], record["rho"]) for record in records(model)]
-    wanted = [(1, first[0][0]), (5, first[1][0]), (2, second[0][0])]
-    check(seen == wanted, "burst: records %s" % seen)
-    for record, points in zip(records(model), [first[0][1], first[1][1], second[0][1]]):
+    fitted = first[:2] + [(rho, points) for angle, rho, points in second[:queued]]
+    wanted = [(1, first[0][0]), (5, first[1][0])] + [(angle, rho) for angle, rho, points in second[:queued]]
+    check(seen == wanted, "burst: records %s, expected %s" % (seen, wanted))
+    for record, (rho, points) in zip(records(model), fitted):
         check(clean(record, points), "burst: fit %s" % record)
-    check(model.counters["queue_drops"] == 7, "burst: queue drops")
-    check(model.counters["fit_drops"] == 6, "burst: fit drops")
+    check(model.counters["queue_drops"] == LANES - queued, "burst: queue drops %d" % model.counters["queue_drops"])
+    check(model.counters["fit_drops"] == LANES - 2, "burst: fit drops %d" % model.counters["fit_drops"])
+
+    # the first batch is dropped and the second batch's first take happens while hits still arrive
+    takes = [edge for edge, text in model.trace if text.startswith(("fit ", "fit drop"))]
+    check(takes[2 + (LANES - 2)] < model.hit_times[-1], "burst: input idle before the second batch's take")
     return stim, model
 
 
@@ -538,7 +584,7 @@ def case_tracks():
 
     stim.note("track across a marker")
     stim.setup(threshold=60, decay=1, charge_shift=4, span_min=4000)
-    cross_rho, cross_points = stim.plant(18, 150, 160)
+    cross_rho, cross_points = stim.plant(HALF + 2, 150, 160)
     stim.hits(stim.mix(cross_points[:80], 20))
     stim.marker()
     stim.hits(stim.mix(cross_points[80:], 20))
@@ -549,7 +595,7 @@ def case_tracks():
 
     stim.note("track across the tick wrap")
     stim.setup(threshold=40, decay=3)
-    wrap_rho, wrap_points = stim.plant(25, 300, 55, low=2300, high=2700)
+    wrap_rho, wrap_points = stim.plant(HALF + 9, 300, 55, low=2300, high=2700)
     stim.hits(stim.mix(wrap_points, 30))
     stim.marker()
     stim.idle(1500)
@@ -557,7 +603,7 @@ def case_tracks():
     stim.end()
 
     model = run(stim)
-    wanted = [(0, long_rho, 240), (18, cross_rho, 120), (25, wrap_rho, 55)]
+    wanted = [(0, long_rho, 240), (HALF + 2, cross_rho, 120), (HALF + 9, wrap_rho, 55)]
     check(signature(model) == wanted, "tracks: records %s" % signature(model))
     check(model.counters["fit_rejects"] == 1, "tracks: the first half must reject")
     for record, points in zip(records(model), [long_points, cross_points, wrap_points]):
@@ -572,7 +618,7 @@ def case_core_reset():
     stim = Stim(7)
     stim.note("traffic before the reset")
     stim.program(threshold=30, decay=3, band=8192, trim=32, min_hits=10, span_min=1000)
-    angles = (6, 21)
+    angles = (6, HALF + 5)
     decoys = []
     for group in range(4):
         tracks = []
@@ -698,7 +744,7 @@ def case_backpressure():
     # the first entry waits for more than two ring wraps, the third for more than one
     stim.note("entries wait while the ring wraps")
     stalled = []
-    for count, angle in ((100, 17), (800, 21), (400, 25), (500, 29), (400, 19)):
+    for count, angle in ((100, HALF + 1), (800, HALF + 5), (400, HALF + 9), (500, BINS - 1), (400, HALF + 3)):
         rho, points = stim.plant(angle, 200, 30)
         stalled.append((angle, rho))
         stim.hits([stim.noise() for _ in range(count - 35)])

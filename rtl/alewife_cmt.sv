@@ -1,5 +1,5 @@
 module alewife_cmt #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic core_clk,
   input  logic link_clk,
