@@ -70,9 +70,37 @@ module cmt_peak_queue
   logic [9:0] event_delay;
   logic due;
   logic snapshot;
+  logic due_marker;
+  logic [1:0] due_select;
+  logic [20:0] due_payload;
+  logic [1:0] due_age;
+
+  // the index never reaches 3, which reads entry 0 rather than past the end
+  always_comb begin
+    case (read_index)
+      2'd1: begin
+        due_marker = pending_marker[1];
+        due_select = pending_select[1];
+        due_payload = pending_payload[1];
+        due_age = pending_age[1];
+      end
+      2'd2: begin
+        due_marker = pending_marker[2];
+        due_select = pending_select[2];
+        due_payload = pending_payload[2];
+        due_age = pending_age[2];
+      end
+      default: begin
+        due_marker = pending_marker[0];
+        due_select = pending_select[0];
+        due_payload = pending_payload[0];
+        due_age = pending_age[0];
+      end
+    endcase
+  end
 
   assign due = event_delay[9];
-  assign snapshot = due && pending_marker[read_index];
+  assign snapshot = due && due_marker;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,9 +141,6 @@ module cmt_peak_queue
   logic [7:0] trim;
   logic [8:0] min_hits;
   logic [13:0] span_min;
-  logic [20:0] due_payload;
-
-  assign due_payload = pending_payload[read_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,8 +148,8 @@ module cmt_peak_queue
       trim <= RESET_TRIM;
       min_hits <= RESET_MIN_HITS;
       span_min <= RESET_SPAN_MIN;
-    end else if (due && !pending_marker[read_index]) begin
-      case (pending_select[read_index])
+    end else if (due && !due_marker) begin
+      case (due_select)
         2'd0: band <= due_payload[15:0];
         2'd1: trim <= due_payload[7:0];
         2'd2: min_hits <= due_payload[8:0];
@@ -216,7 +241,7 @@ module cmt_peak_queue
         release_valid <= list_valid;
         release_end <= due_payload[9:0];
         release_fill <= due_payload[20:10];
-        release_age <= 11'(pending_age[read_index]) + 11'(hit_written);
+        release_age <= 11'(due_age) + 11'(hit_written);
         release_band <= band;
         release_trim <= trim;
         release_min_hits <= min_hits;
