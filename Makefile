@@ -1,0 +1,148 @@
+TOP := alewife_cmt
+DESIGN_JSON ?= design.json
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+comma := ,
+space := $(subst ,, )
+
+# sources, as the design description lists them
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(1); print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON))
+RTL_FILES := $(call design_field,["files"])
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_DATA := $(call design_field,["bench"]["data"])
+BENCH_MODELS := $(wildcard tb/cells/*.sv)
+ifeq ($(RTL_FILES),)
+$(error $(DESIGN_JSON) lists no RTL files)
+endif
+
+CLOCK_PORTS := core_clk link_clk
+RESET_PORTS := core_rst_n link_rst_n
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW := $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+MACRO_MODELS := $(MACROS:%=$(KIT)/sg13g2_sram/verilog/%.v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# results of each stage
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PDN_DB := $(BUILD)/pdn/$(TOP).odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
+PLACE_DEF := $(BUILD)/place/$(TOP).def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+PLACE_PICTURE := $(BUILD)/place/$(TOP).png
+EQUIV_NETLIST := $(PLACE_NETLIST)
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture sim bench early eqcheck floorplan-check ci signoff clean FORCE
+
+all: bench sim eqcheck early floorplan-check picture
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+sim: $(BUILD)/sim/$(SIM_TEST).log
+bench: $(BUILD)/signoff_bench/report.json
+early: $(BUILD)/early/report.json
+eqcheck: $(BUILD)/eqcheck/report.json
+floorplan-check: $(BUILD)/floorplan_check/report.txt
+picture: $(PLACE_PICTURE)
+
+# pictures of the placed layout and its density, drawn by OpenROAD from the DEF
+$(PLACE_PICTURE): $(STAMPS)/place.sha256 flow/picture.tcl | $(PLACE_DEF)
+	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(@D)/picture.log
+
+# everything that runs at each landing: each step is tried, a failed step
+# fails the run, and the last line counts them
+CI_STEPS := bench synth place eqcheck early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: all
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/sim \
+	  $(BUILD)/signoff_bench $(BUILD)/early $(BUILD)/eqcheck $(BUILD)/floorplan_check
+
+# A stamp holds the sums of a stage's inputs, the tools' versions and the
+# stage's settings. It is rewritten only when one of them changes, so a stage
+# reruns on new content and never on a new date.
+VERSIONS := $(shell { $(TOOL_VERSIONS); signoff --version; } 2>&1 | sha256sum)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'versions $(VERSIONS)'; echo '$(1)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_THREADS))
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) tools/tools.mk FORCE
+	$(call stamp,$(PNR_FLAGS))
+
+$(STAMPS)/pdn.sha256: $(FLOORPLAN_DB) $(FLOW_SCRIPTS) tools/tools.mk FORCE
+	$(call stamp,$(PNR_FLAGS))
+
+$(STAMPS)/place.sha256: $(PDN_DB) $(FLOW_SCRIPTS) $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,$(PNR_FLAGS))
+
+$(STAMPS)/sim.sha256: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(shell find $(BENCH_DATA) -type f 2>/dev/null) tools/tools.mk FORCE
+	$(call stamp,$(SIM_TEST) $(SIM_SEED))
+
+$(STAMPS)/eqcheck.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/remove_port.py tools/tools.mk FORCE
+	$(call stamp,$(EQUIV_WALL_S))
+
+$(STAMPS)/bench.sha256: $(DESIGN_JSON) $(CONFIG) signoff/$(TOP).limits.toml $(RTL_FILES) $(BENCH_FILES) \
+  $(shell find $(BENCH_DATA) -type f 2>/dev/null) FORCE
+	$(call stamp)
+
+$(STAMPS)/early.sha256: $(PLACE_DEF) $(DESIGN_JSON) $(CONFIG) signoff/$(TOP).limits.toml $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp)
+
+$(STAMPS)/floorplan_check.sha256: $(PLACE_DEF) scripts/check_floorplan.py $(FLOW_SCRIPTS) FORCE
+	$(call stamp)
+
+# sign-off groups that CI runs, mutants included; a FAIL exits 1
+$(BUILD)/signoff_bench/report.json: $(STAMPS)/bench.sha256
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(@D)
+
+$(BUILD)/early/report.json: $(STAMPS)/early.sha256
+	signoff run $(CONFIG) --early $(PLACE_DEF) -j 4 --out $(@D)
+
+$(BUILD)/floorplan_check/report.txt: $(STAMPS)/floorplan_check.sha256
+	mkdir -p $(@D)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(PLACE_DEF) > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+FORCE:
