@@ -97,3 +97,9 @@ $(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sha256
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	tail -5 $(@D)/run.log
 	mv $(@D)/report.json.new $@
+
+# own checks on the placed netlist: the kit's cell models without timing, and
+# the macros' functional models
+OWN_CHECK_THREADS := 4
+SCAN_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --top scan_shift_tb -f
+RESET_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --top reset_x_tb -f
