@@ -57,7 +57,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place picture sim bench early eqcheck floorplan-check ci signoff clean FORCE
 
-all: bench sim eqcheck early floorplan-check picture
+all: bench sim eqcheck early floorplan-check scan-check reset-check picture
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -146,3 +146,43 @@ $(BUILD)/floorplan_check/report.txt: $(STAMPS)/floorplan_check.sha256
 	mv $@.new $@
 
 FORCE:
+
+# scan shift through every chain of the placed netlist, and a four-state reset
+# run on the RTL and the placed netlist
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+RESET_NETLIST ?= $(PLACE_NETLIST)
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+RESET_BENCH := tests/reset_x/reset_x_tb.sv
+
+.PHONY: scan-check reset-check clean-checks
+
+scan-check: $(BUILD)/scan_check/report.txt
+reset-check: $(BUILD)/reset_check/report.txt
+
+$(STAMPS)/scan_check.sha256: $(SCAN_NETLIST) $(SCAN_BENCH) scripts/scan_shift.py tools/tools.mk FORCE
+	$(call stamp,$(SCAN_SIM))
+
+$(STAMPS)/reset_check.sha256: $(RTL_FILES) $(RESET_NETLIST) $(RESET_BENCH) scripts/reset_check.py scripts/scan_shift.py \
+  tools/tools.mk FORCE
+	$(call stamp,$(RESET_SIM))
+
+# a failed check leaves its log, since make removes the report
+$(BUILD)/scan_check/report.txt: $(STAMPS)/scan_check.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --bench $(SCAN_BENCH) --simulator "$(SCAN_SIM)" --out $(@D) > $(@D)/check.log 2>&1 \
+	  || { tail -30 $(@D)/check.log; exit 1; }
+
+$(BUILD)/reset_check/report.txt: $(STAMPS)/reset_check.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/reset_check.py --rtl $(RTL_FILES) --netlist $(RESET_NETLIST) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --bench $(RESET_BENCH) --simulator "$(RESET_SIM)" --out $(@D) > $(@D)/check.log 2>&1 \
+	  || { tail -30 $(@D)/check.log; exit 1; }
+
+CI_STEPS += scan-check reset-check
+
+clean: clean-checks
+
+clean-checks:
+	rm -rf $(BUILD)/scan_check $(BUILD)/reset_check $(STAMPS)/scan_check.sha256 $(STAMPS)/reset_check.sha256
