@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/pdn/$design.odb
+read_sdc $func_sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# synthesis buffered without places; repair buffers again once cells are placed
+remove_buffers
+
+# first placement, without timing, to give the tied pins places
+global_placement -density $place_density -skip_io
+
+# groups of at most limit items {x y ...}, split across the wider spread until they fit
+proc split_groups {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  # the first part takes whole groups, so every group but the last is full
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {($groups / 2) * $limit}]
+  return [concat \
+    [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [split_groups [lrange $sorted $first end] $limit]]
+}
+
+# the member of a group nearest its centre, a place on legal ground for the group's driver
+proc nearest_member {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set mean_x [expr {$sum_x / [llength $group]}]
+  set mean_y [expr {$sum_y / [llength $group]}]
+  set nearest [lindex [lsort -integer -index end [lmap item $group {
+    list {*}$item [expr {abs([lindex $item 0] - $mean_x) + abs([lindex $item 1] - $mean_y)}]
+  }]] 0]
+  return [lrange $nearest 0 1]
+}
+
+# tied pins share a tie cell in groups of neighbours within the fanout limit. The macros'
+# tied inputs sit side by side on their bottom edges, so a bank needs about 30.
+proc share_ties {limit} {
+  set block [ord::get_db_block]
+  set sinks [dict create]
+  set masters [dict create]
+  foreach tie [$block getInsts] {
+    set master [$tie getMaster]
+    if {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
+      continue
+    }
+    dict set masters [$master getName] $master
+    foreach output [$tie getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      $net setDoNotTouch 0
+      $tie setDoNotTouch 0
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+          lassign [$iterm getAvgXY] placed x y
+          dict lappend sinks [$master getName] [list $x $y $iterm]
+          $iterm disconnect
+        }
+      }
+      # a tie that also drives a scan output keeps it until the chains are stitched
+      if {[llength [$net getBTerms]] == 0} {
+        $output disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  set count 0
+  dict for {name loads} $sinks {
+    foreach group [split_groups $loads $limit] {
+      set shared [odb::dbInst_create $block [dict get $masters $name] "tie_$count"]
+      $shared setLocation {*}[nearest_member $group]
+      $shared setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "tie_net_$count"]
+      foreach iterm [$shared getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      foreach sink $group {
+        [lindex $sink 2] connect $net
+      }
+      # repair would give every macro pin its own tie cell again
+      $shared setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+share_ties $tie_fanout
+
+# timing-driven pass from those places: without it a lane's multiplier stays in the band
+# above its upper bank, a wire of about 0.9 ns round the bank from its input register.
+# Its repair may put inverter pairs on flop outputs, so the chains are stitched after it.
+global_placement -density $place_density -timing_driven -incremental
+
+# the tied flops have moved, so the groups are formed again
+puts "tie cells: [share_ties $tie_fanout]"
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# electrical repair: the reset nets, wires stretched by the spread of the lanes, and
+# test_mode, whose case analysis would otherwise leave it unbuffered
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+global_connect
+
+# trial route for the congestion map; the adjustments would inflate cells if the placer saw them
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/place
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/place/congestion.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_wns
+report_tns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -format end
+
+# the placed design must be fully constrained and every supply pin on the grid
+set setup_report $build_dir/place/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops > $setup_report
+if {[file size $setup_report] > 0} {
+  error "constraint gaps, see $setup_report"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
