@@ -67,7 +67,8 @@
       "+test=link_reset",
       "+test=backpressure",
       "+test=reset_phase",
-      "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
