@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup WNS and TNS at the slow
+corner in ns; hold is at the fast corner. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / link
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001 first synthesis, 8 lanes
+     - 446e7c1
+     - synthesis
+     - -1.22 (estimate)
+     - -110.4 (estimate)
+     - not run
+     - not run
+     - not run
+     - 54,144
+     - 918,427
+   * - 001 first synthesis, 6 lanes
+     - 7aa650e
+     - synthesis
+     - -1.24 (estimate)
+     - -134.1 (estimate)
+     - not run
+     - not run
+     - not run
+     - 44,971
+     - 760,705
+   * - 002 random start
+     - ca1430b
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 003 first placement, 8-lane outline
+     - 7aa650e
+     - global route (trial)
+     - -0.33 / not read
+     - -1.13
+     - not run
+     - 181
+     - not run
+     - not read
+     - not read
+   * - 003 first placement
+     - f6ef304
+     - global route (trial)
+     - +0.89 / +2.63
+     - 0 / 0
+     - not run
+     - 34
+     - not run
+     - 49,646
+     - 887,437 (with scan flops)
+
+Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
+``003_first_placement.rst``.
