@@ -132,9 +132,9 @@ $(STAMPS)/early.sha256: $(PLACE_DEF) $(DESIGN_JSON) $(CONFIG) signoff/$(TOP).lim
 $(STAMPS)/floorplan_check.sha256: $(PLACE_DEF) scripts/check_floorplan.py $(FLOW_SCRIPTS) FORCE
 	$(call stamp)
 
-# sign-off groups that CI runs, mutants included; a FAIL exits 1
+# sign-off groups that CI runs, coverage and mutants included; a FAIL exits 1
 $(BUILD)/signoff_bench/report.json: $(STAMPS)/bench.sha256
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out $(@D)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(@D)
 
 $(BUILD)/early/report.json: $(STAMPS)/early.sha256
 	signoff run $(CONFIG) --early $(PLACE_DEF) -j 4 --out $(@D)

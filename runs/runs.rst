@@ -69,4 +69,4 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 887,437 (with scan flops)
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
-``003_first_placement.rst``.
+``003_first_placement.rst``, ``004_own_checks.rst``.
