@@ -103,3 +103,8 @@ $(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sha256
 OWN_CHECK_THREADS := 4
 SCAN_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --top scan_shift_tb -f
 RESET_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --top reset_x_tb -f
+
+# vote latency check on the RTL, with the kit's cell models and the macros'
+# functional models
+LATENCY_THREADS := 2
+LATENCY_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(LATENCY_THREADS) --seed 1 --top vote_latency_tb -f
