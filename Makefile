@@ -186,3 +186,29 @@ clean: clean-checks
 
 clean-checks:
 	rm -rf $(BUILD)/scan_check $(BUILD)/reset_check $(STAMPS)/scan_check.sha256 $(STAMPS)/reset_check.sha256
+
+# every hit's last bank write against the latency limit, on the RTL
+LATENCY_BENCH := tests/latency/vote_latency_tb.sv
+
+.PHONY: latency-check clean-latency
+
+latency-check: $(BUILD)/vote_latency/report.txt
+
+$(STAMPS)/vote_latency.sha256: $(RTL_FILES) $(LATENCY_BENCH) scripts/vote_latency.py $(CELL_MODELS) $(MACRO_MODELS) \
+  tools/tools.mk FORCE
+	$(call stamp,$(LATENCY_SIM))
+
+$(BUILD)/vote_latency/report.txt: $(STAMPS)/vote_latency.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/vote_latency.py --rtl $(RTL_FILES) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --bench $(LATENCY_BENCH) --simulator "$(LATENCY_SIM)" --out $(@D) > $(@D)/check.log 2>&1 \
+	  || { tail -30 $(@D)/check.log; exit 1; }
+
+CI_STEPS += latency-check
+
+clean: clean-latency
+
+clean-latency:
+	rm -rf $(BUILD)/vote_latency $(STAMPS)/vote_latency.sha256
+
+all: latency-check
