@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cmt_model import BINS, LANES, Model, expect_lines, signed
+from cmt_model import BINS, FIT_GUARD, LANES, RING, WINDOW, Model, expect_lines, fit, signed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -86,6 +87,7 @@ class Stim:
     def __init__(self, seed):
         self.lines = [HEADER]
         self.rng = random.Random(seed)
+        self.filler = random.Random("ignored bits %d" % seed)
         self.recent = []
         self.reserved = []
         self.emitted = []
@@ -104,14 +106,21 @@ class Stim:
         self.emitted = self.emitted[-299:] + [(wire, tick)]
         self.word(0, (wire << 23) | ((tick % 16384) << 9) | charge)
 
+    # a marker's payload and a read's low 24 bits are ignored, so they carry random bits, half of the
+    # markers with a fitter setting's address and bits 25:24 set
     def marker(self):
-        self.word(1, 0)
+        data = self.filler.getrandbits(32)
+        if self.filler.random() < 0.5:
+            data = (data & 0x00FFFFFF) | (self.filler.choice([BAND, TRIM, MIN_HITS, SPAN_MIN]) << 24)
+        if self.filler.random() < 0.5:
+            data |= 3 << 24
+        self.word(1, data)
 
     def write(self, address, value):
         self.word(2, (address << 24) | (value & 0xFFFFFF))
 
     def read(self, address):
-        self.word(3, address << 24)
+        self.word(3, (address << 24) | self.filler.getrandbits(24))
 
     def idle(self, cycles):
         self.lines.append("I %d" % cycles)
@@ -203,8 +212,35 @@ class Stim:
             self.read(address)
 
 
+class Tracer(Model):
+    # keeps every hit and the entries in the order of their takes
+    def __init__(self):
+        super().__init__()
+        self.stored = []
+        self.taken = []
+
+    def word(self, kind, data):
+        if kind == 0:
+            self.stored.append((data >> 23, (data >> 9) & 0x3FFF))
+        super().word(kind, data)
+
+    def take(self, edge, entry):
+        self.taken.append(entry)
+        super().take(edge, entry)
+
+
 def run(stim):
-    return Model().run(stim.lines)
+    return Tracer().run(stim.lines)
+
+
+def refit(model, entry, **fields):
+    # the fit of an entry with some of its fields replaced, on hits since the last core reset
+    changed = copy.copy(entry)
+    for name, value in fields.items():
+        setattr(changed, name, value)
+    offset = len(model.stored) - len(model.hit_times)
+    window = [model.stored[offset + changed.end - 1 - index] for index in range(min(WINDOW, changed.fill))]
+    return fit(changed, window)[0]
 
 
 def records(model):
@@ -547,8 +583,34 @@ def case_burst():
 
     stim.note("full rate through the fits")
     stim.hits([stim.noise() for _ in range(420)])
+    burst_hits = stim.total
     queued = QUEUE - (LANES - 1)
     stim.idle(3000 + 1300 * (queued - 1))
+
+    # one candidate per marker, so neighbours in the queue differ in end address, in the sign of
+    # the tick coefficient (mirrored bins in odd lanes) and in MIN_HITS, which the short tracks
+    # meet only with their own value
+    stim.note("a queue of single batches that differ from their neighbours")
+    for lane in range(1, LANES, 2):
+        stim.write(4 * lane, 128 * slope(4 * lane))
+        stim.write(0x20 + 4 * lane, -128)
+    chain = []
+    extension = []
+    for number in range(QUEUE + 2):
+        angle = 4 * (number % LANES)
+        short = number % 2 == 1
+        count = 30 if short else 40
+        step = max(1, 2400 // (abs(slope(angle)) * count))
+        rho, points = stim.plant(angle, 60 + 7 * number, count + 5, step=step)
+        stim.hits(extension)
+        stim.write(MIN_HITS, 20 if short else 36)
+        stim.hits([stim.noise() for _ in range(6)])
+        stim.hits(stim.mix(points[:count], 3))
+        stim.marker()
+        extension = points[count:]
+        chain.append((angle, short))
+    stim.hits(extension)
+    stim.idle(1300 * len(chain))
     stim.status()
     stim.end()
 
@@ -556,7 +618,18 @@ def case_burst():
     seen = [(record["angle"], record["rho"]) for record in records(model)]
     fitted = first[:2] + [(rho, points) for angle, rho, points in second[:queued]]
     wanted = [(1, first[0][0]), (5, first[1][0])] + [(angle, rho) for angle, rho, points in second[:queued]]
-    check(seen == wanted, "burst: records %s, expected %s" % (seen, wanted))
+    check(seen[:len(wanted)] == wanted, "burst: records %s, expected %s" % (seen, wanted))
+    check([record["angle"] for record in records(model)[len(wanted):]] == [angle for angle, short in chain],
+          "burst: chain records %s" % seen[len(wanted):])
+    check(max(length for edge, length, slack in model.insert_log[-len(chain):]) == QUEUE - 1, "burst: chain never fills the queue")
+
+    # an entry that took a field of the one behind it would change its record
+    entries = model.taken[-len(chain):]
+    for (angle, short), entry, behind in zip(chain, entries, entries[1:]):
+        record = refit(model, entry)
+        check(refit(model, entry, end=behind.end) != record, "burst: end of angle %d" % angle)
+        check(refit(model, entry, sin=behind.sin) != record, "burst: sin of angle %d" % angle)
+        check(not short or refit(model, entry, min_hits=behind.min_hits) is None, "burst: min_hits of angle %d" % angle)
     for record, (rho, points) in zip(records(model), fitted):
         check(clean(record, points), "burst: fit %s" % record)
     check(model.counters["queue_drops"] == LANES - queued, "burst: queue drops %d" % model.counters["queue_drops"])
@@ -564,7 +637,7 @@ def case_burst():
 
     # the first batch is dropped and the second batch's first take happens while hits still arrive
     takes = [edge for edge, text in model.trace if text.startswith(("fit ", "fit drop"))]
-    check(takes[2 + (LANES - 2)] < model.hit_times[-1], "burst: input idle before the second batch's take")
+    check(takes[2 + (LANES - 2)] < model.hit_times[burst_hits - 1], "burst: input idle before the second batch's take")
     return stim, model
 
 
@@ -741,29 +814,42 @@ def case_backpressure():
     stim.marker()
     stim.idle(2700)
 
-    # the first entry waits for more than two ring wraps, the third for more than one
-    stim.note("entries wait while the ring wraps")
+    # eight entries fill the queue and wait through more than 2,048 hits, so an age that
+    # wrapped instead of saturating would start their fits
+    stim.note("a full queue waits while the ring wraps twice")
     stalled = []
-    for count, angle in ((100, HALF + 1), (800, HALF + 5), (400, HALF + 9), (500, BINS - 1), (400, HALF + 3)):
-        rho, points = stim.plant(angle, 200, 30)
-        stalled.append((angle, rho))
-        stim.hits([stim.noise() for _ in range(count - 35)])
-        stim.hits(stim.mix(points, 5))
+    for angles in ((3, 7, 11), (HALF + 3, HALF + 7, HALF + 11), (0, 4)):
+        batch = [stim.plant(angle, 200 + 40 * number, 30) for number, angle in enumerate(angles)]
+        stim.hits([stim.noise() for _ in range(10)])
+        for rho, points in batch:
+            stim.hits(stim.mix(points, 2))
         stim.marker()
-    stim.hits([stim.noise() for _ in range(200)])
-    stim.idle(100)
+        stalled += angles
+    for _ in range(13):
+        stim.hits([stim.noise() for _ in range(160)])
+        stim.marker()
 
-    stim.note("link running again")
+    stim.note("link running again while hits arrive")
     stim.policy("1")
+    stim.hits([stim.noise() for _ in range(60)])
+    stim.marker()
+    rho, points = stim.plant(8, 150, 30)
+    stim.hits(stim.mix(points, 5))
+    stim.marker()
+    fresh = (8, rho)
     stim.idle(3000)
     stim.status()
     stim.end()
 
     model = run(stim)
     seen = [(record["angle"], record["rho"]) for record in records(model)]
-    wanted = [(4 * lane + 2, rho) for lane, (rho, points) in enumerate(held)] + stalled[-1:]
+    wanted = [(4 * lane + 2, rho) for lane, (rho, points) in enumerate(held)] + [fresh]
     check(seen[-4:] == wanted, "backpressure: records %s" % seen)
-    check(model.counters["fit_drops"] == 4, "backpressure: fit drops %d" % model.counters["fit_drops"])
+    check(model.counters["fit_drops"] == len(stalled) == QUEUE, "backpressure: fit drops %d" % model.counters["fit_drops"])
+    check(model.counters["queue_drops"] == 0, "backpressure: queue drops")
+    drops = [text for edge, text in model.trace if text.startswith("fit drop")]
+    ages = [int(text.split()[-1]) for text in drops]
+    check(min(ages) > 2048 + 8 and max(ages) < 2048 + RING - WINDOW - FIT_GUARD - 8, "backpressure: ages %s" % ages)
     return stim, model
 
 
