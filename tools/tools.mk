@@ -108,3 +108,23 @@ RESET_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --
 # functional models
 LATENCY_THREADS := 2
 LATENCY_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(LATENCY_THREADS) --seed 1 --top vote_latency_tb -f
+
+# clock tree and routing
+BACKEND_THREADS := 8
+BACKEND_FLAGS := -exit -no_splash -threads $(BACKEND_THREADS)
+CTS_TOOL_ARGS :=
+BACKEND_ENV = $(PNR_ENV) PNR_THREADS=$(BACKEND_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+$(CTS_DB): $(STAMPS)/cts.sha256
+	mkdir -p $(@D)
+	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+	test -s $@
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
+	mkdir -p $(@D)
+	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
+	test -s $(ROUTE_DB) && test -s $(ROUTE_DEF)
+
+# the routed netlist, for the own checks at sign-off
+$(ROUTE_NETLIST): $(STAMPS)/route.sha256 | $(ROUTE_DB)
+	NETLIST_DB=$(ROUTE_DB) NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/netlist.log)
