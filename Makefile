@@ -51,11 +51,26 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 PLACE_PICTURE := $(BUILD)/place/$(TOP).png
 EQUIV_NETLIST := $(PLACE_NETLIST)
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ROUTE_DEF := $(BUILD)/route/$(TOP).def
+ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
+# the placement stages do not rerun when a later stage's script changes
+FLOW_SCRIPTS := $(filter-out flow/cts.tcl flow/route.tcl flow/settings_backend.tcl,$(sort $(wildcard flow/*.tcl)))
+
+# views that the GDS is streamed with: the layout is made with the flow platform's LEFs
+STREAM_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS := $(STREAM_PLATFORM)/lef/sg13g2_tech.lef $(STREAM_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(STREAM_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+STREAM_GDS := $(STREAM_PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(STREAM_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture sim bench early eqcheck floorplan-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final picture sim bench early eqcheck floorplan-check ci signoff clean FORCE
 
 all: bench sim eqcheck early floorplan-check scan-check reset-check picture
 
@@ -68,6 +83,9 @@ early: $(BUILD)/early/report.json
 eqcheck: $(BUILD)/eqcheck/report.json
 floorplan-check: $(BUILD)/floorplan_check/report.txt
 picture: $(PLACE_PICTURE)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DEF) $(FINAL_GDS)
 
 # pictures of the placed layout and its density, drawn by OpenROAD from the DEF
 $(PLACE_PICTURE): $(STAMPS)/place.sha256 flow/picture.tcl | $(PLACE_DEF)
@@ -86,11 +104,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: all
-	signoff run $(CONFIG)
+# the whole sign-off on the final layout, and the own scripts on the routed netlist
+signoff: all final $(ROUTE_NETLIST)
+	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(ROUTE_NETLIST) RESET_NETLIST=$(ROUTE_NETLIST)
+	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/sim \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/signoff \
 	  $(BUILD)/signoff_bench $(BUILD)/early $(BUILD)/eqcheck $(BUILD)/floorplan_check
 
 # A stamp holds the sums of a stage's inputs, the tools' versions and the
@@ -212,3 +233,21 @@ clean-latency:
 	rm -rf $(BUILD)/vote_latency $(STAMPS)/vote_latency.sha256
 
 all: latency-check
+
+# clock tree, routing and the final views
+$(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,$(BACKEND_FLAGS) $(CTS_TOOL_ARGS))
+
+$(STAMPS)/route.sha256: $(CTS_DB) flow/route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,$(BACKEND_FLAGS))
+
+$(STAMPS)/final.sha256: $(ROUTE_DEF) scripts/merge_gds.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
+	$(call stamp)
+
+# the final DEF is the routed one; the GDS is that DEF with the kit's cell and macro layouts
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha256
+	mkdir -p $(@D)
+	cp $(ROUTE_DEF) $(FINAL_DEF)
+	python3 scripts/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --map $(STREAM_PLATFORM)/sg13g2.map \
+	  $(STREAM_LEFS:%=--lef %) $(STREAM_GDS:%=--gds %) --out $(FINAL_GDS) > $(@D)/merge.log 2>&1 \
+	  || { tail -20 $(@D)/merge.log; exit 1; }
