@@ -298,6 +298,16 @@ macros).
 The notch holds no rows and carries a full placement blockage and routing
 obstructions on every layer, so it stays free of cells, wires and supply.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of the base revision is frozen at this outline: die 2196.48 x
+2211.30 um (4,857,076 um2 as a rectangle, 3,980,024 um2 of L), core (10.08,
+11.34) to (2186.40, 2199.96) um, notch from (1317.60, 1213.38) to the
+northeast corner. The outline, the pins and the macro positions are the same
+for the final revision. From here on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
+
 Macros
 ~~~~~~
 

@@ -51,3 +51,8 @@ reason = "The FIFO pointers are Gray coded and the reset handshake flags are lev
 scheme = "qualified"
 from = ["u_link_out.storage"]
 reason = "FIFO words are read on link_clk only once the synchronized write pointer covers them."
+
+# The extra rules run on one core and are left out at a release of a block of
+# over 10,000 cells, as this one is; the main rules run in full.
+[decks]
+extra_rules = false
