@@ -159,8 +159,9 @@ def is_flop(cell):
     return cell.startswith("sg13g2_sdf") or cell.startswith("sg13g2_df")
 
 
+# hold repair puts delay cells on scan paths; they pass A to X like a buffer
 def is_buffer(cell):
-    return cell.startswith("sg13g2_buf_") or cell.startswith("sg13g2_inv_")
+    return cell.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate"))
 
 
 def clock_port(netlist, drivers, flop):
