@@ -68,5 +68,28 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 49,646
      - 887,437 (with scan flops)
 
+   * - 005 clock tree and route
+     - aba5a39
+     - GDS
+     - 0 / 0 (flow view)
+     - 0
+     - +0.10 (flow view)
+     - 0
+     - 0
+     - 52,030
+     - 952,509
+   * - 006 first full sign-off
+     - aba5a39
+     - sign-off: SIGNOFF PASS
+     - +1.665 / met
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 52,030
+     - 952,509
+
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
-``003_first_placement.rst``, ``004_own_checks.rst``.
+``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
+``006_first_signoff.rst``. ``signoff.csv`` is written by the sign-off
+command's ``--record`` from run 006.
