@@ -107,6 +107,7 @@ ci:
 # the whole sign-off on the final layout, and the own scripts on the routed netlist
 signoff: all final $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(ROUTE_NETLIST) RESET_NETLIST=$(ROUTE_NETLIST)
+	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:

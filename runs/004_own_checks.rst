@@ -33,6 +33,12 @@ for it, to show that it can fail.
      - ``hit_ready`` unknown during reset; ``cand_valid`` likewise; 17 bank
        enables in test mode
 
+   * - TopMetal2 spacing (``scripts/check_topmetal2.py``, in ``make signoff``)
+     - final GDS of run 006: no TopMetal2 shape at any level, macros included
+     - ``--bad``: two 10 um straps 3 um apart over 100 um, beside a pair 6 um
+       apart
+     - exit 1, one place at 3.000 um; the pair at 6 um passes
+
 Both simulation checks take 10 to 20 seconds and run in CI. What they leave
 out: the shift simulation confirms the traced chain lengths rather than
 judging them (a skipped flop is caught by the count of flops on no chain);
