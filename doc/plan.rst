@@ -231,6 +231,19 @@ marks the cell dont_use and dont_touch with drive 1 only, so it is
 instantiated, never inferred, and the tree buffers after each gate.
 ``scan_en`` is the test enable of every gate.
 
+The core_clk tree starts at the south-edge pin between the two southern bank
+pairs and runs to a buffer near the L's centre, from which it branches to
+the lane channels, the northwest arm, the band under the notch and the gated
+branches (clusters of at most eight, within the kit's fanout limit). The
+macro clock pins hang on four short branches of their own (one per bank pair,
+one for the hit store), so the macros are clocked before the registers. The
+offset needed at the fast corner is about 0.3 ns (the macros' input hold of
+0.32 to 0.45 ns plus 0.05 ns of hold uncertainty, against about 0.21 ns of
+clock-to-Q and wire) and the target is 0.5 ns, which also covers variation on
+the separate branches; the southern pairs reach it, the hit store and the
+northwest pair reach 0.40 and 0.35 ns over their 2 mm branches. link_clk has
+its own small tree at the output link.
+
 The design is one flat level, so its own timing is the flat timing.
 
 Modes

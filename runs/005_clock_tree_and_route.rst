@@ -51,6 +51,14 @@ and still meet hold. Register insertion delay is 1.91 ns slow and 0.76 ns
 fast, macro clock slew 0.038 to 0.133 ns at slow (held near 0.2 ns as design
 review row R10 asks).
 
+Design review row R10 after the tree, in the flow's view before routing: the
+worst bank read from ``A_DOUT`` into ``rd_q`` at the slow corner arrives at
+7.90 ns against 9.77 ns required (+1.88 ns, the early macro clock included),
+and the worst input hold into a macro at the fast corner is +0.10 ns (a bank's
+``B_DIN`` and ``B_ADDR`` in the northwest arm, the branch with the smallest
+offset), with the 0.05 ns extra margin at the macro pins met. The sign-off
+run gives hold at every corner (run 006).
+
 After the tree the constraints are read again, setup is repaired at the slow
 corner and hold at the fast one with a margin of 0.10 ns (0.05 ns more at the
 macro pins). Setup WNS and TNS 0, worst hold +0.10 ns in the flow's view.
