@@ -275,6 +275,7 @@ on write and read as 0.
      - RO
      - Revision [15:8] (1 for the base revision), LANES [7:0]
 
+Coefficients read back as their 16 bits with zeros above, not sign-extended.
 Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
 and 0x38 to 0x3F with six lanes) do not exist: writes are ignored and reads
 return 0.
@@ -365,7 +366,8 @@ A marker closes the slice. Its batch holds every flagged vote of the hits
 accepted before it and none of those after it. The lanes' entries are
 inserted into the 8-entry candidate queue in lane order, each lane with
 its own entry at edge 13 + L after the marker's acceptance. An entry that
-finds the queue full is dropped and counted in ``QUEUE_DROPS``. The fitter
+finds the queue full is dropped and counted in ``QUEUE_DROPS``. When the
+fitter takes the head at the same edge, that place counts as free. The fitter
 settings (``BAND``, ``TRIM``, ``MIN_HITS``, ``SPAN_MIN``) in force for the
 words accepted before the marker are copied into each entry of its batch.
 A bin still at or above the threshold after the marker is offered again at
@@ -501,13 +503,16 @@ Core reset alone
   bank through its write port, about 520 cycles after ``core_rst_n`` rises.
   The first word offered then is accepted normally. The hit store is not
   cleared: the fill count limits every window to hits written since the
-  reset. On the link side a word that already stands in the output register
+  reset. With both clocks running, ``hit_ready`` rises 516 cycles after
+  ``core_rst_n`` rises. On the link side a word that already stands in the output register
   stays there until it is taken, and the FIFO entries behind it are
   discarded.
 
 Link reset alone
   ``cand_valid`` falls with the reset. The output register and the FIFO
-  entries are discarded. Configuration, votes, queue and fitter are kept.
+  entries are discarded, including words written in the up to three core
+  edges before the core side sees the reset; those records stay counted in
+  ``RECORDS``. Configuration, votes, queue and fitter are kept.
   From the edge at which the core side sees the reset until both sides have
   cleared the FIFO pointers, the FIFO shows full to the core side, so the
   fitter holds its record and a read answer waits (with ``hit_ready`` low
