@@ -503,7 +503,7 @@ Core reset alone
   bank through its write port, about 520 cycles after ``core_rst_n`` rises.
   The first word offered then is accepted normally. The hit store is not
   cleared: the fill count limits every window to hits written since the
-  reset. With both clocks running, ``hit_ready`` rises 516 cycles after
+  reset. With both clocks running, ``hit_ready`` rises about 516 cycles after
   ``core_rst_n`` rises. On the link side a word that already stands in the output register
   stays there until it is taken, and the FIFO entries behind it are
   discarded.
