@@ -68,7 +68,7 @@ EQUIV_THREADS := 4
 # value. With golden_x free such a proof ran past 15 minutes undecided.
 EQUIV_X_FINDINGS := ^(x|undriven|full_case|parallel_case)[[:space:]]
 
-$(BUILD)/eqcheck/report.json: $(STAMPS)/eqcheck.sha256
+$(BUILD)/equiv/report.json: $(STAMPS)/equiv.sha256
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(SYNTH) ref --top $(TOP) $(CELL_LIB_SLOW:%=--lib %) $(MACRO_LIBS_SLOW:%=--lib %) --remove-port scan_out \
 	  --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
