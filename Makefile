@@ -70,9 +70,9 @@ STREAM_GDS := $(STREAM_PLATFORM)/gds/sg13g2_stdcell.gds \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final picture sim bench early eqcheck floorplan-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final picture sim bench early equiv floorplan-check ci signoff clean FORCE
 
-all: bench sim eqcheck early floorplan-check scan-check reset-check picture
+all: bench sim equiv early floorplan-check scan-check reset-check picture
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -80,7 +80,7 @@ place: $(PLACE_DB)
 sim: $(BUILD)/sim/$(SIM_TEST).log
 bench: $(BUILD)/signoff_bench/report.json
 early: $(BUILD)/early/report.json
-eqcheck: $(BUILD)/eqcheck/report.json
+equiv: $(BUILD)/equiv/report.json
 floorplan-check: $(BUILD)/floorplan_check/report.txt
 picture: $(PLACE_PICTURE)
 cts: $(CTS_DB)
@@ -93,7 +93,7 @@ $(PLACE_PICTURE): $(STAMPS)/place.sha256 flow/picture.tcl | $(PLACE_DEF)
 
 # everything that runs at each landing: each step is tried, a failed step
 # fails the run, and the last line counts them
-CI_STEPS := bench synth place eqcheck early floorplan-check
+CI_STEPS := bench synth place equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -113,7 +113,7 @@ signoff: all final $(ROUTE_NETLIST)
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/sim \
 	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/signoff \
-	  $(BUILD)/signoff_bench $(BUILD)/early $(BUILD)/eqcheck $(BUILD)/floorplan_check
+	  $(BUILD)/signoff_bench $(BUILD)/early $(BUILD)/equiv $(BUILD)/floorplan_check
 
 # A stamp holds the sums of a stage's inputs, the tools' versions and the
 # stage's settings. It is rewritten only when one of them changes, so a stage
@@ -141,7 +141,7 @@ $(STAMPS)/place.sha256: $(PDN_DB) $(FLOW_SCRIPTS) $(FUNC_SDC) tools/tools.mk FOR
 $(STAMPS)/sim.sha256: $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(shell find $(BENCH_DATA) -type f 2>/dev/null) tools/tools.mk FORCE
 	$(call stamp,$(SIM_TEST) $(SIM_SEED))
 
-$(STAMPS)/eqcheck.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/remove_port.py tools/tools.mk FORCE
+$(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/remove_port.py tools/tools.mk FORCE
 	$(call stamp,$(EQUIV_WALL_S))
 
 $(STAMPS)/bench.sha256: $(DESIGN_JSON) $(CONFIG) signoff/$(TOP).limits.toml $(RTL_FILES) $(BENCH_FILES) \
