@@ -128,3 +128,20 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
 # the routed netlist, for the own checks at sign-off
 $(ROUTE_NETLIST): $(STAMPS)/route.sha256 | $(ROUTE_DB)
 	NETLIST_DB=$(ROUTE_DB) NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/netlist.log)
+
+# hand-off views: one session writes the abstract and the netlist, and each
+# corner's timing model and parasitics get a session with that corner alone
+VIEW_THREADS := 4
+VIEW_FLAGS := -exit -no_splash -threads $(VIEW_THREADS)
+VIEW_ENV = $(PNR_ENV) PNR_THREADS=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS)
+
+$(VIEW_ABSTRACT) $(VIEW_NETLIST) &: $(STAMPS)/views.sha256
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) $(PNR) $(VIEW_FLAGS) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	test -s $(VIEW_ABSTRACT) && test -s $(VIEW_NETLIST)
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sha256 | $(VIEW_SDC)
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) $(VIEW_FLAGS) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	test -s $(VIEWS)/$(TOP)_$*.lib && test -s $(VIEWS)/$(TOP)_$*.spef
