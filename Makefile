@@ -61,6 +61,18 @@ BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
 # the placement stages do not rerun when a later stage's script changes
 FLOW_SCRIPTS := $(filter-out flow/cts.tcl flow/route.tcl flow/settings_backend.tcl,$(sort $(wildcard flow/*.tcl)))
 
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_ABSTRACT := $(VIEWS)/$(TOP)_abstract.lef
+VIEW_LEF := $(VIEWS)/$(TOP).lef
+VIEW_NETLIST := $(VIEWS)/$(TOP).v
+VIEW_SDC := $(VIEWS)/$(TOP).sdc
+VIEW_GDS := $(VIEWS)/$(TOP).gds
+VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+VIEW_PORTS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.ports)
+
 # views that the GDS is streamed with: the layout is made with the flow platform's LEFs
 STREAM_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 STREAM_LEFS := $(STREAM_PLATFORM)/lef/sg13g2_tech.lef $(STREAM_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -105,7 +117,7 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off on the final layout, and the own scripts on the routed netlist
-signoff: all final $(ROUTE_NETLIST)
+signoff: all final views $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(ROUTE_NETLIST) RESET_NETLIST=$(ROUTE_NETLIST)
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	signoff run $(CONFIG) --out $(BUILD)/signoff
@@ -252,3 +264,52 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha256
 	python3 scripts/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --map $(STREAM_PLATFORM)/sg13g2.map \
 	  $(STREAM_LEFS:%=--lef %) $(STREAM_GDS:%=--gds %) --out $(FINAL_GDS) > $(@D)/merge.log 2>&1 \
 	  || { tail -20 $(@D)/merge.log; exit 1; }
+
+.PHONY: views clean-views
+
+views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_PORTS)
+
+$(STAMPS)/views.sha256: $(ROUTE_DB) $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(BACKEND_SETTINGS) scripts/lef_overlap.py \
+  $(FUNC_SDC) $(TECH_LEF) tools/tools.mk FORCE
+	$(call stamp,$(VIEW_FLAGS) $(VIEW_CORNERS))
+
+# A timing model counts the driving cell of the clock port into every arc, so
+# the views are written from a copy of the constraints without driving cells.
+$(VIEW_SDC): $(STAMPS)/views.sha256
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@.new
+	mv $@.new $@
+
+$(VIEW_GDS): $(STAMPS)/views.sha256
+	mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+# the overlap shape marks the L, and the abstract must load over the kit's
+# technology LEF with the DEF's die and pins
+$(VIEW_LEF): $(STAMPS)/views.sha256 | $(VIEW_ABSTRACT)
+	python3 scripts/lef_overlap.py --settings flow/settings.tcl --def $(FINAL_DEF) $(VIEW_ABSTRACT) $@.new \
+	  > $(@D)/lef_overlap.log || { cat $(@D)/lef_overlap.log; exit 1; }
+	openroad -no_splash -exit <(printf '%s\n' 'read_lef $(TECH_LEF)' 'read_lef $@.new' \
+	  'set master [[ord::get_db] findMaster $(TOP)]' \
+	  'puts "$(TOP): [ord::dbu_to_microns [$$master getWidth]] x [ord::dbu_to_microns [$$master getHeight]] um, [llength [$$master getMTerms]] pins"') \
+	  > $(@D)/lef_load.log 2>&1 || { cat $(@D)/lef_load.log; exit 1; }
+	cat $(@D)/lef_overlap.log
+	tail -1 $(@D)/lef_load.log
+	mv $@.new $@
+
+# each timing model is read by the timer, and its ports are the abstract's
+# signal pins
+$(VIEWS)/$(TOP)_%.ports: $(STAMPS)/views.sha256 | $(VIEWS)/$(TOP)_%.lib $(VIEW_LEF)
+	sta -no_splash -exit <(printf '%s\n' 'read_liberty $(VIEWS)/$(TOP)_$*.lib' \
+	  'foreach pin [get_lib_pins $(TOP)_$*/$(TOP)/*] {' \
+	  '  if {![$$pin is_bus]} { puts "port [get_name $$pin] [get_property $$pin direction]" }' '}') \
+	  > $(@D)/$*.sta.log 2>&1 || { cat $(@D)/$*.sta.log; exit 1; }
+	awk '$$1 == "port" { print $$2, $$3 }' $(@D)/$*.sta.log | sort > $@.new
+	diff <(cut -d' ' -f1 $@.new) <(awk '$$1 == "PIN" && $$2 != "VDD" && $$2 != "VSS" { print $$2 }' $(VIEW_LEF) | sort)
+	echo "$(TOP)_$*.lib: $$(wc -l < $@.new) ports, as the abstract's signal pins"
+	mv $@.new $@
+
+clean: clean-views
+
+clean-views:
+	rm -rf $(VIEWS) $(STAMPS)/views.sha256
