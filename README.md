@@ -13,8 +13,9 @@ L-shaped outline whose northeast notch holds the link macro.
 
 The base revision (without the shower veto) gives SIGNOFF PASS at commit
 `aba5a39` (run 006), with the kit's extra DRC rules and the density rules not
-run. The final revision with the shower veto, and the hand-off views (LEF and
-Liberty) are open.
+run. `make views` writes the hand-off views of this revision (LEF with the L
+as an overlap shape, Liberty and SPEF per corner, netlist, SDC, GDS). The
+final revision with the shower veto is open.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ unless a row names another source.
 | `tests/cases/` | stimuli and expected words written by the generator; bad inputs for the own checks |
 | `tests/scan/`, `tests/reset_x/` | scan shift and four-state reset benches |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout stages: floorplan, power grid, scan, placement, clock tree, routing |
+| `flow/` | layout stages: floorplan, power grid, scan, placement, clock tree, routing, hand-off views |
 | `scripts/` | outline derivation, floorplan check, scan and reset checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | plan, interface specification, design review |
@@ -77,8 +78,14 @@ changes.
 ## Open items
 
 - The final revision with the shower veto, in the same outline and pins, and
-  the hand-off views: LEF with the L marked, and a Liberty model for each
-  corner.
+  its hand-off views.
+- A Metal5 wire of the routed block reaches about 0.1 um past the notch's
+  inner edge (the notch's routing obstruction starts 0.48 um inside it, to let
+  the cand_ pins touch the edge); the link macro should keep 0.5 um off the
+  notch's inner edges until the floorplan blocks from the edge itself.
+- The hand-off SDC sources the sign-off helper for port budgets, and the
+  Liberty models cover the functional mode only, with the 5% derates inside
+  their arcs.
 - The fitter's placement region beside the notch, with the whitespace that
   the veto needs; the placer now puts the fitter in the southeast corner.
 - The kit's extra DRC rules and its density rules (TopMetal1 covers about
