@@ -81,3 +81,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_word"
 max = 4.0
+
+# outline frozen at RTL freeze: the L drawn at 50% utilization on the base netlist,
+# 2196.48 x 2211.30 um as a bounding box, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 4857077
