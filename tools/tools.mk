@@ -22,7 +22,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # layout: the flow's scripts read their inputs and outputs from the environment
 PNR_THREADS := 4
 PNR_FLAGS := -exit -no_splash -threads $(PNR_THREADS)
-PNR_ENV = BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC)
+PNR_ENV = BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) REGION_CELLS=$(REGION_CELLS)
 
 # run_pnr SCRIPT LOG: the log holds the whole run, and a failure prints its end
 run_pnr = $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
@@ -129,19 +129,12 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
 $(ROUTE_NETLIST): $(STAMPS)/route.sha256 | $(ROUTE_DB)
 	NETLIST_DB=$(ROUTE_DB) NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/netlist.log)
 
-# hand-off views: one session writes the abstract and the netlist, and each
-# corner's timing model and parasitics get a session with that corner alone
+# hand-off views: the views script runs once for the abstract and the
+# netlist, and once for each corner's parasitics and each mode's budgets and
+# timing model at that corner
 VIEW_THREADS := 4
 VIEW_FLAGS := -exit -no_splash -threads $(VIEW_THREADS)
-VIEW_ENV = $(PNR_ENV) PNR_THREADS=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS)
 
-$(VIEW_ABSTRACT) $(VIEW_NETLIST) &: $(STAMPS)/views.sha256
-	mkdir -p $(VIEWS)
-	$(VIEW_ENV) $(PNR) $(VIEW_FLAGS) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null \
-	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
-	test -s $(VIEW_ABSTRACT) && test -s $(VIEW_NETLIST)
-
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sha256 | $(VIEW_SDC)
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) $(VIEW_FLAGS) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null \
-	  || { tail -20 $(VIEWS)/$*.log; exit 1; }
-	test -s $(VIEWS)/$(TOP)_$*.lib && test -s $(VIEWS)/$(TOP)_$*.spef
+# run_views LOG: the step, the corner, the mode and the revision's folders come
+# from the environment
+run_views = PNR_THREADS=$(VIEW_THREADS) $(PNR) $(VIEW_FLAGS) -log $(1) flow/views.tcl > /dev/null || { tail -20 $(1); exit 1; }
