@@ -103,6 +103,15 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 $(PLACE_PICTURE): $(STAMPS)/place.sha256 flow/picture.tcl | $(PLACE_DEF)
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(@D)/picture.log
 
+# the fitter region's members over the placed cells, drawn by KLayout; the GUI
+# cannot highlight cells in a batch run
+REGION_PICTURE := $(BUILD)/place/$(TOP)_region.png
+
+$(REGION_PICTURE): $(STAMPS)/place.sha256 scripts/region_picture.py scripts/check_floorplan.py | $(PLACE_DEF)
+	python3 scripts/region_picture.py --settings flow/settings.tcl $(PLACE_DEF) $@
+
+picture: $(REGION_PICTURE)
+
 # everything that runs at each landing: each step is tried, a failed step
 # fails the run, and the last line counts them
 CI_STEPS := bench synth place equiv early floorplan-check
@@ -141,7 +150,19 @@ endef
 $(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_THREADS))
 
-$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) tools/tools.mk FORCE
+# the fitter region's members, read from the synthesized netlist
+REGION_UNITS := u_fitter. u_fitter_gate. u_link_out. u_link_reset.
+REGION_CELLS := $(BUILD)/floorplan/region_cells.txt
+
+$(STAMPS)/region.sha256: $(SYNTH_NETLIST) scripts/region_cells.py FORCE
+	$(call stamp,$(REGION_UNITS))
+
+$(REGION_CELLS): $(STAMPS)/region.sha256
+	mkdir -p $(@D)
+	python3 scripts/region_cells.py --netlist $(SYNTH_NETLIST) $(REGION_UNITS:%=--prefix %) --port '^cand_' --out $@.new
+	mv $@.new $@
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) $(REGION_CELLS) $(FLOW_SCRIPTS) tools/tools.mk FORCE
 	$(call stamp,$(PNR_FLAGS))
 
 $(STAMPS)/pdn.sha256: $(FLOORPLAN_DB) $(FLOW_SCRIPTS) tools/tools.mk FORCE

@@ -57,13 +57,11 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites $spacing
 }
 
-# the obstructions stand clear of the edge by a spacing, so the cand_ pins can abut it
+# the block owns nothing past its L: the obstructions start on the notch edges themselves
 odb::dbBlockage_create $block $row_limit_x $row_limit_y [dbu $die_width] [dbu $die_height]
-set obstruction_x [dbu [expr {$notch_x + $notch_clearance}]]
-set obstruction_y [dbu [expr {$notch_y + $notch_clearance}]]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer $obstruction_x $obstruction_y [dbu $die_width] [dbu $die_height]
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
   }
 }
 
@@ -147,6 +145,17 @@ soft_blockage [dbu $core_left] [expr {$arm_lower_y - $halo}] $x [dbu $core_top]
 soft_blockage [expr {$x + $bank_width}] [expr {$arm_lower_y - $halo}] \
   [expr {$x + $bank_width + [dbu $corridor]}] [dbu $core_top]
 
+# fitter region: an L round the notch's inner corner, under the hit store's pins and up the
+# notch's vertical edge beside the cand_ pins, with whitespace for the final revision
+set region_bottom [expr {$south_top + $halo}]
+set region_split [expr {[[$store getBBox] yMin] - $halo}]
+set region_left [snap [expr {$row_limit_x - [dbu $region_width]}] $site_width down]
+set region [odb::dbRegion_create $block $region_name]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $region_left $region_bottom [dbu $core_right] $region_split
+odb::dbBox_create $region $region_left $region_split $row_limit_x [dbu $core_top]
+set group [odb::dbGroup_create $region $region_name]
+
 # pins
 proc place_row {names layer edge first step} {
   set length $::pin_length
@@ -213,6 +222,21 @@ foreach names $gap_pins gap_middle $gap_middles {
 
 # scan flops go in before the grid is built
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# region members, by name once the flops have their scan twins
+set region_file [expr {[info exists ::env(REGION_CELLS)] ? $::env(REGION_CELLS) : "$build_dir/floorplan/region_cells.txt"}]
+set members 0
+foreach name [split [string trim [read [open $region_file]]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no cell of $region_file is in the netlist"
+}
+puts "$region_name region: $members cells"
 
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/$design.odb

@@ -31,7 +31,6 @@ set notch_width_share 0.40
 set notch_height_share 0.45
 set core_margin_x 10.08
 set core_margin_y 11.34
-set notch_clearance 0.48
 
 # outline from the six-lane synthesis (scripts/core_size.py)
 set die_width 2196.48
@@ -46,6 +45,11 @@ set corridor 60.96
 set macro_halo 10.08
 set channel_density 0.50
 set channel 412.02
+
+# fitter region
+set region_name fitter
+set region_width 400.32
+set region_density 0.65
 
 # pins
 set hit_pin_pitch 5.04

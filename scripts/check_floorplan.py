@@ -15,6 +15,7 @@ PORTS = (
     + ["core_clk", "link_clk", "core_rst_n", "link_rst_n", "test_mode", "scan_en"]
     + [f"scan_in[{chain}]" for chain in range(8)] + [f"scan_out[{chain}]" for chain in range(8)]
 )
+FINAL_SKIPPED = ("utilization", "keep-outs", "region", "scan")
 SOUTH_PORTS = re.compile(r"^(core_clk|link_clk|core_rst_n|link_rst_n|test_mode|scan_en|scan_in\[\d\]|scan_out\[\d\])$")
 
 
@@ -113,6 +114,18 @@ class Layout:
             for x1, y1, x2, y2 in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
                 box = tuple(int(value) / self.dbu for value in (x1, y1, x2, y2))
                 self.blockages.append((kind, layer.group(1) if layer else None, box))
+        self.regions = {}
+        for item in section(text, "REGIONS"):
+            boxes = [tuple(int(value) / self.dbu for value in box)
+                     for box in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)]
+            kind = re.search(r"\+\s+TYPE\s+(\w+)", item)
+            self.regions[item.split()[1]] = (boxes, kind.group(1) if kind else None)
+        self.groups = {}
+        for item in section(text, "GROUPS"):
+            head, _, tail = item.partition("+")
+            names = head.split()[2:]
+            region = re.search(r"REGION\s+(\S+)", tail)
+            self.groups[item.split()[1]] = (names, region.group(1) if region else None)
         self.special = []
         for item in section(text, "SPECIALNETS"):
             net = item.split()[1]
@@ -137,6 +150,42 @@ class Layout:
         return points
 
 
+def notch_shapes(path, top_name, notch, boundary_layer):
+    """Every shape of the layout, on any layer and at any depth, that reaches past the notch edges."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    if top is None:
+        return [f"{path} has no cell {top_name}"], "not read"
+    to_dbu = 1.0 / layout.dbu
+    # touching the edges from inside the L is allowed; the box starts one unit past them
+    inner = kdb.Box(round(notch[0] * to_dbu) + 1, round(notch[1] * to_dbu) + 1,
+                    round(notch[2] * to_dbu) + 10**6, round(notch[3] * to_dbu) + 10**6)
+    faults = []
+    shapes = 0
+    layers = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = f"{info.layer}/{info.datatype}"
+        if name == boundary_layer:
+            continue
+        layers += 1
+        found = top.begin_shapes_rec_overlapping(index, inner)
+        while not found.at_end():
+            shapes += 1
+            box = found.shape().bbox().transformed(found.trans())
+            if len(faults) < 50:
+                faults.append(f"{name} shape of {found.cell().name} at ({box.left / to_dbu:.3f}, {box.bottom / to_dbu:.3f})"
+                              f"-({box.right / to_dbu:.3f}, {box.top / to_dbu:.3f})")
+            found.next()
+    if layers == 0:
+        return [f"{path} holds no layer"], "not read"
+    summary = f"{shapes} shapes of {path} on {layers} layers reach past the notch edges"
+    return faults, summary
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -150,10 +199,14 @@ def clip(a, b):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, skipped=()):
         self.failures = 0
+        self.skipped = set(skipped)
 
     def rule(self, name, faults, summary):
+        if name in self.skipped:
+            print(f"skip {name}: a rule of the placed layout, not run on a final one")
+            return
         if faults:
             self.failures += 1
             print(f"FAIL {name}: {summary}")
@@ -171,6 +224,12 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is the final layout, whose fill and repair the placement rules do not expect")
+    parser.add_argument("--gds", help="final layout, whose every shape is held to the notch")
+    parser.add_argument("--top", default="alewife_cmt")
+    parser.add_argument("--boundary-layer", default="189/4",
+                        help="layer/datatype of the outline rectangle, the only shape that may cross the notch")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -185,7 +244,7 @@ def main():
         os.path.join(platform, "lef", store_master + ".lef"),
     ])
     layout = Layout(args.def_file)
-    report = Report()
+    report = Report(FINAL_SKIPPED if args.final else ())
     epsilon = 1.0 / layout.dbu
 
     die_width, die_height = settings["die_width"], settings["die_height"]
@@ -253,16 +312,68 @@ def main():
     for net, layer, points in layout.routes:
         if any(notch[0] < x < notch[2] and notch[1] < y < notch[3] for x, y in points):
             faults.append(f"wire of {net} on {layer}")
-    inner = (notch_x + settings["notch_clearance"], notch_y + settings["notch_clearance"], die_width, die_height)
     covered = {layer for kind, layer, box in layout.blockages
-               if kind == "routing" and box[0] <= inner[0] + epsilon and box[1] <= inner[1] + epsilon
-               and box[2] >= inner[2] - epsilon and box[3] >= inner[3] - epsilon}
-    faults += [f"no routing blockage on {layer}" for layer in routing_layers if layer not in covered]
+               if kind == "routing" and abs(box[0] - notch_x) <= epsilon and abs(box[1] - notch_y) <= epsilon
+               and box[2] >= die_width - epsilon and box[3] >= die_height - epsilon}
+    faults += [f"no routing blockage from the notch edges on {layer}" for layer in routing_layers if layer not in covered]
+    for net, layer, width, points in layout.special:
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            box = (min(x1, x2) - width / 2, min(y1, y2) - width / 2, max(x1, x2) + width / 2, max(y1, y2) + width / 2)
+            if overlaps(box, notch):
+                faults.append(f"supply {net} on {layer} from ({x1}, {y1}) to ({x2}, {y2})")
+                break
     if not any(kind == "placement" and box[0] <= notch_core[0] + epsilon and box[1] <= notch_core[1] + epsilon
                and box[2] >= notch_core[2] - epsilon and box[3] >= notch_core[3] - epsilon
                for kind, _, box in layout.blockages):
         faults.append("no hard placement blockage over the notch")
     report.rule("notch", faults, "free of rows, cells, pins, wires and supply, blocked on every routing layer")
+    if args.gds:
+        faults, summary = notch_shapes(args.gds, args.top, notch, args.boundary_layer)
+        report.rule("notch shapes", faults, summary)
+
+    # fitter region
+    faults = []
+    region_name = settings["region_name"]
+    summary = f"no region {region_name}"
+    if region_name not in layout.regions or region_name not in layout.groups:
+        faults.append(f"no region or group named {region_name}")
+    else:
+        region_boxes, kind = layout.regions[region_name]
+        members, group_region = layout.groups[region_name]
+        if kind != "FENCE":
+            faults.append(f"region {region_name} is {kind}, not a fence")
+        if group_region != region_name:
+            faults.append(f"group {region_name} lies in region {group_region}")
+        if not members:
+            faults.append(f"group {region_name} has no member")
+        # a box borders the notch when it reaches the last row piece under or beside it
+        borders = [box for box in region_boxes
+                   if (abs(box[2] - notch_core[0]) <= epsilon and box[3] > notch_y)
+                   or (abs(box[3] - notch_core[1]) <= epsilon and box[2] > notch_x)]
+        if not borders:
+            faults.append(f"region {region_name} does not border the notch")
+        outside = [name for name in members if name in boxes
+                   and not any(box[0] - epsilon <= boxes[name][0] and boxes[name][2] <= box[2] + epsilon
+                               and box[1] - epsilon <= boxes[name][1] and boxes[name][3] <= box[3] + epsilon
+                               for box in region_boxes)]
+        faults += [f"{name} lies outside region {region_name}" for name in outside]
+        usable = sum(area(box) for box in region_boxes)
+        for name, box in macros.items():
+            keep = (box[0] - settings["macro_halo"], box[1] - settings["macro_halo"],
+                    box[2] + settings["macro_halo"], box[3] + settings["macro_halo"])
+            usable -= sum(area(clip(keep, region_box)) for region_box in region_boxes if overlaps(keep, region_box))
+        used = 0.0
+        for name, box in boxes.items():
+            if name in macros or layout.components[name][0].startswith("sg13g2_fill"):
+                continue
+            used += sum(area(clip(box, region_box)) for region_box in region_boxes if overlaps(box, region_box))
+        member_area = sum(area(boxes[name]) for name in members if name in boxes)
+        density = used / usable if usable > 0 else float("inf")
+        if density > settings["region_density"]:
+            faults.append(f"region {region_name} is {100 * density:.1f} % full, over {100 * settings['region_density']:.0f} %")
+        summary = (f"{len(region_boxes)} boxes, {usable:.0f} um2, {len(members)} members of {member_area:.0f} um2,"
+                   f" utilization {100 * density:.1f} % (limit {100 * settings['region_density']:.0f} %)")
+    report.rule("region", faults, summary)
 
     # macros
     banks = sorted((box, name) for name, box in macros.items() if layout.components[name][0] == bank_master)
