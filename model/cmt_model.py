@@ -137,6 +137,8 @@ class Model:
         self.counter_events = []
         self.insert_log = []
         self.take_log = []
+        self.near_limit = []
+        self.hit_edges = []
         self.slack = 0
         self.ring = [None] * RING
         self.reset_core()
@@ -255,6 +257,7 @@ class Model:
             self.hit_count = (self.hit_count + 1) % (1 << 24)
             self.ring[len(self.hit_times) % RING] = (wire, tick)
             self.hit_times.append(edge)
+            self.hit_edges.append(edge)
             self.vote(wire, tick, charge)
         elif kind == 1:
             self.marker(edge)
@@ -352,7 +355,7 @@ class Model:
         limit = RING - window - FIT_GUARD
         self.take_log.append(edge)
         if self.strict and limit - AGE_MARGIN < age <= limit + AGE_MARGIN:
-            self.fail("age %d at a take is within %d hits of the limit %d" % (age, AGE_MARGIN, limit))
+            self.near_limit.append((edge, age, limit))
         if age > limit:
             self.count("fit_drops")
             self.free_at = edge + 1
@@ -439,6 +442,13 @@ class Model:
             for edge, event in self.counter_events:
                 if event == name and abs(edge - sample) <= 3 + slack:
                     self.fail("%s sampled at %d near its change at %d" % (name, sample, edge))
+
+        # an age near the limit is exact only while no hit is written close to the take
+        for edge, age, limit in self.near_limit:
+            first = bisect.bisect_left(self.hit_edges, edge - 2 - QUIET)
+            if first < len(self.hit_edges) and self.hit_edges[first] <= edge - 2 + QUIET:
+                self.fail("age %d at the take at %d is within %d hits of the limit %d while hits arrive" % (
+                    age, edge, AGE_MARGIN, limit))
 
         # an insertion on a full queue must not depend on the order against a take
         for edge, length, slack in self.insert_log:

@@ -218,6 +218,7 @@ class Tracer(Model):
         super().__init__()
         self.stored = []
         self.taken = []
+        self.depths = []
 
     def word(self, kind, data):
         if kind == 0:
@@ -226,6 +227,7 @@ class Tracer(Model):
 
     def take(self, edge, entry):
         self.taken.append(entry)
+        self.depths.append((edge, len(self.queue)))
         super().take(edge, entry)
 
 
@@ -612,9 +614,8 @@ def case_burst():
     stim.hits(extension)
     stim.idle(1300 * len(chain))
     stim.status()
-    stim.end()
 
-    model = run(stim)
+    model = Tracer().run(stim.lines + ["E"])
     seen = [(record["angle"], record["rho"]) for record in records(model)]
     fitted = first[:2] + [(rho, points) for angle, rho, points in second[:queued]]
     wanted = [(1, first[0][0]), (5, first[1][0])] + [(angle, rho) for angle, rho, points in second[:queued]]
@@ -638,6 +639,53 @@ def case_burst():
     # the first batch is dropped and the second batch's first take happens while hits still arrive
     takes = [edge for edge, text in model.trace if text.startswith(("fit ", "fit drop"))]
     check(takes[2 + (LANES - 2)] < model.hit_times[burst_hits - 1], "burst: input idle before the second batch's take")
+    return burst_at_limit(stim, model)
+
+
+# The queue fills with a batch from every lane behind the running fit and three entries of a
+# second batch. The take that moves the last place of the queue forward meets a hit write, and
+# the second batch is taken exactly one hit past the age limit, so an entry whose age missed
+# that hit would start a fit.
+def burst_at_limit(stim, before):
+    takes = len(before.taken)
+    stim.note("a full queue, and a batch taken one hit past the age limit")
+    stim.setup(min_hits=16)
+    stim.recent = []
+    first = [stim.plant(4 * lane + 1, 60 + 40 * lane, 30) for lane in range(LANES)]
+    stim.hits([stim.noise() for _ in range(80)])
+    for rho, points in first:
+        stim.hits(stim.mix(points, 2))
+    stim.marker()
+    second = [stim.plant(4 * lane + 2, 80 + 40 * lane, 30) for lane in range(3)]
+    stim.hits([stim.noise() for _ in range(10)])
+    for rho, points in second:
+        stim.hits(stim.mix(points, 1))
+    stim.marker()
+    limit = RING - WINDOW - FIT_GUARD
+    noise = [stim.noise() for _ in range(limit + 1)]
+    lines = stim.lines
+
+    # the gap after the marker moves the hit writes against the takes
+    for gap in (0, 4, 5, 6):
+        stim.lines = lines + ["I %d" % gap]
+        stim.hits(noise)
+        stim.idle(2000)
+        stim.status()
+        stim.end()
+        model = run(stim)
+        full = [edge for edge, depth in model.depths[takes:] if depth == QUEUE - 1]
+        if full == [model.depths[takes + 1][0]] and full[0] - 2 in model.hit_times:
+            break
+    check(full == [model.depths[takes + 1][0]], "burst: the queue is not full at the second take only")
+    check(full[0] - 2 in model.hit_times, "burst: no hit write at the take on a full queue")
+
+    ages = [int(text.split()[-1]) for edge, text in model.trace if text.startswith("fit drop")]
+    check(ages[-3:] == [limit + 1] * 3 and min(ages[-7:-3]) > limit + 8, "burst: drop ages %s" % ages[-7:])
+    wanted = [(1, first[0][0]), (5, first[1][0])]
+    seen = [(record["angle"], record["rho"]) for record in records(model)]
+    check(seen[-2:] == wanted, "burst: records at the limit %s" % seen[-2:])
+    check(model.counters["fit_drops"] == before.counters["fit_drops"] + 7, "burst: fit drops at the limit")
+    check(model.counters["queue_drops"] == before.counters["queue_drops"], "burst: queue drops at the limit")
     return stim, model
 
 
