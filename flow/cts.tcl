@@ -194,8 +194,10 @@ dict for {group pins} $branch_pins {
     detailed_placement
     estimate_parasitics -placement
   }
-  if {$offset < $macro_clock_offset - $macro_clock_tolerance} {
-    puts "macro branch $group: offset short of the target"
+  # the macros' input hold needs 0.29 ns at the fast corner; the rest is margin between branches
+  if {$offset < $macro_clock_offset_min} {
+    error [format "macro branch %s: offset %.3f ns is below the %.2f ns that the macros' hold needs" \
+      $group $offset $macro_clock_offset_min]
   }
 }
 

@@ -18,6 +18,7 @@ set macro_branch_step 750.0
 set macro_pad_buffer sg13g2_buf_2
 set macro_pad_limit 12
 set macro_clock_offset 0.50
+set macro_clock_offset_min 0.35
 set macro_clock_tolerance 0.05
 set macro_hold_uncertainty 0.10
 
