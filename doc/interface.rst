@@ -228,10 +228,12 @@ on write and read as 0.
      - Shortest accepted span, in ticks
    * - 0x4C
      - ``VETO_RATIO``
-     - 
+     - 16
      - 0
-     - reserved
-     - Shower veto ratio. The base revision accepts a write and reads 0
+     - RW
+     - Shower veto: ``RATIO`` [8:0] in units of 1/16, ``DROP`` [15]; bits
+       [14:9] are ignored and read 0 (see `Shower veto`_). Final revision
+       only: the base revision accepts a write and reads 0
    * - 0x70
      - ``SLICE``
      - 8
@@ -268,12 +270,19 @@ on write and read as 0.
      - 0
      - RO
      - Track records written into the output FIFO (saturates)
+   * - 0x76
+     - ``VETOES``
+     - 16
+     - 0
+     - RO
+     - Candidates whose segment spread exceeded the ratio, sent or dropped
+       (saturates). Final revision only: the base revision reads 0
    * - 0x7F
      - ``ID``
      - 16
      - 0x0100 + LANES
      - RO
-     - Revision [15:8] (1 for the base revision), LANES [7:0]
+     - Revision [15:8] (1, in both revisions), LANES [7:0]
 
 Coefficients read back as their 16 bits with zeros above, not sign-extended.
 Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
@@ -368,7 +377,8 @@ inserted into the 8-entry candidate queue in lane order, each lane with
 its own entry at edge 13 + L after the marker's acceptance. An entry that
 finds the queue full is dropped and counted in ``QUEUE_DROPS``. When the
 fitter takes the head at the same edge, that place counts as free. The fitter
-settings (``BAND``, ``TRIM``, ``MIN_HITS``, ``SPAN_MIN``) in force for the
+settings (``BAND``, ``TRIM``, ``MIN_HITS``, ``SPAN_MIN``, and ``VETO_RATIO`` in
+the final revision) in force for the
 words accepted before the marker are copied into each entry of its batch.
 A bin still at or above the threshold after the marker is offered again at
 the next marker if it is voted and flagged in that slice.
@@ -474,7 +484,77 @@ Track record
      - Mean absolute residual about the refit line, in 1/16 wire
    * - [1:0]
      - ``flags``
-     - Reserved for the shower veto, 0 in the base revision
+     - Shower veto flags (see `Shower veto`_), 0 in the base revision
+
+Shower veto
+~~~~~~~~~~~
+
+The final revision rejects candidates whose charge is bunched along the
+track, as in an electromagnetic shower. The fit divides the span of the kept
+hits into 16 segments, sums the charge in each, and compares the largest
+segment sum with the mean. The base revision has no veto: its ``flags`` are
+always 0, ``VETO_RATIO`` reads 0 and ``VETOES`` is an unused address.
+
+``RATIO`` and ``DROP`` are the fields of ``VETO_RATIO``, which the core reset
+clears to 0 and a read returns as stored. Like the other fitter settings,
+the value in force for the words accepted before a marker is copied into
+each queue entry of that marker's batch (see `Candidates`_), so a write
+between a marker and the fit of one of its candidates applies only to the
+candidates of later markers.
+
+The veto is judged only for a fit that gives a record in the base revision,
+that is one with ``n >= MIN_HITS`` and ``D > 0`` for both lines and
+``span >= SPAN_MIN``. It uses integer arithmetic throughout:
+
+Segments
+  ``span = umax - umin`` from pass 2 and ``K = tdiv(2^20, span + 1)``, so
+  ``64 <= K <= 2^20``. In pass 3 each kept hit (each hit summed into ``Se``)
+  falls in segment ``s = ((u - umin) x K) >> 16``, which is 0 to 15 because
+  ``0 <= u - umin <= span``. Each segment is about ``(span + 1) / 16`` ticks
+  long.
+
+Sums
+  ``Q[s]`` is the sum of the 9-bit charges of the kept hits in segment ``s``,
+  and a segment without a kept hit has ``Q[s] = 0``. A window holds at most
+  256 hits of charge at most 511, so every sum is at most 130,816 and fits
+  17 bits. No sum saturates or wraps. ``Qtot`` is the sum of the 16 values
+  and ``Qmax`` the largest of them.
+
+Spread
+  The spread is exceeded when ``RATIO != 0`` and
+  ``256 x Qmax > RATIO x Qtot``. This compares ``Qmax`` with ``RATIO / 16``
+  times the mean ``Qtot / 16``. Equality does not exceed, and with
+  ``Qtot = 0`` the spread is never exceeded. Because
+  ``Qtot / 16 <= Qmax <= Qtot``, a ``RATIO`` of 256 or more never exceeds,
+  and a ``RATIO`` from 1 to 15 exceeds for every track with charge.
+
+For example, a span of 4,500 ticks gives ``K = 232``, and a kept hit at
+``u - umin = 2,260`` falls in segment ``(2,260 x 232) >> 16 = 8``. With
+``Qmax = 2,000`` and ``Qtot = 6,060``, a ``RATIO`` of 84 exceeds
+(512,000 > 509,040) and a ``RATIO`` of 85 does not (512,000 < 515,100).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``flags``
+     - Meaning
+   * - 00
+     - Veto off for this candidate (``RATIO = 0``)
+   * - 01
+     - Veto on, spread not exceeded
+   * - 11
+     - Veto on, spread exceeded, record sent because ``DROP = 0``
+
+``flags[0]`` is 1 when the candidate's ``RATIO`` is not 0, and ``flags[1]``
+is 1 when its spread was exceeded, so 10 never occurs. With ``DROP = 1`` a
+candidate whose spread is exceeded sends no record: its fit ends without a
+record and is counted in ``FIT_REJECTS``. ``VETOES`` counts every candidate
+whose spread was exceeded, sent or dropped, at the edge at which its fit
+ends, 1,280 cycles after its take. The fit keeps its length, so records,
+takes and counters keep the timing of the base revision.
+
+With ``RATIO = 0``, its reset value, the final revision gives the same
+records, counters and timing as the base revision.
 
 Output link
 -----------

@@ -51,6 +51,64 @@ Units
        ``cmt_sync``, ``cmt_reset_sync``
      - Kit macros and cells, instantiated and never inferred
 
+Size
+~~~~
+
+The first estimate was about 31,500 placed cells and nine macros with eight
+lanes. The first synthesis (run 001) replaced it: with eight lanes the netlist
+held 54,144 cells, so the lane count was set to six, the nearest count that
+the requirements allow, which gives 24 angle bins and seven macros (six banks
+and the hit store). The planned size of the base revision is therefore the
+six-lane netlist of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - First estimate
+   * - Vote lane, each of 6
+     - 3,327
+     - 680
+     - 1,900
+   * - Fitter
+     - 11,918
+     - 1,601
+     - 8,000
+   * - Peak finder and queue
+     - 8,890
+     - 1,972
+     - 1,500
+   * - Output link
+     - 2,985
+     - 630
+     - 1,500
+   * - Ingress
+     - 1,043
+     - 226
+     - 1,200
+   * - Broadcast
+     - 473
+     - 140
+     - 300
+   * - Hit store
+     - 166
+     - 87
+     - 300
+   * - Whole block, flat
+     - 44,971
+     - 8,722
+     - 31,500 placed
+
+The unit counts come from a synthesis with the hierarchy kept, within about
+1% of the flat netlist. The lanes carry each flagged vote's coefficients to
+the peak finder, each queue entry keeps 135 bits, and the fitter keeps a trim
+mask and a prefetch buffer, none of which the first estimate counted. Placement
+and the clock tree add about 16% (52,030 routed cells in run 006). The final
+revision adds the shower veto, about 8% of the logic, and stays under the
+ceiling of 63,000 cells.
+
 Vote pipeline
 -------------
 
@@ -161,6 +219,213 @@ run and the burst run check. At lower rates more of a batch is fitted. An
 entry that waits behind a full output FIFO keeps counting its age, so it is
 dropped after any stall that overwrote its window, however long.
 
+Final revision
+--------------
+
+The final revision adds the shower veto of the interface specification
+(section Shower veto). Its RTL is the frozen RTL of the base revision with
+``eco/veto_rtl.patch`` applied to a copy, and it adds one module,
+``cmt_fit_segments``. Outline, pins, macros, grid and clocks are those of the
+base revision. With ``VETO_RATIO`` at its reset value the patched RTL gives
+the base revision's records, answers and counters cycle for cycle. The base
+readback case is the exception, because it writes ``VETO_RATIO`` and expects
+the reserved register to read 0.
+
+Changes by unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - Ingress
+     - Readback copy of ``RATIO`` (9 bits) and ``DROP``, written through the
+       configuration clock gate like the other settings and read back as
+       ``DROP`` at bit 15 over ``RATIO``; ``VETOES`` answered at 0x76
+   * - Peak finder and queue
+     - The setting decode takes 0x4C beside 0x48 to 0x4B and its select
+       grows to 3 bits. ``RATIO`` and ``DROP`` get a working copy, loaded at
+       edge 12 of the write's slot like the other fitter settings, a place in
+       the release buffer and 10 bits in each of the 8 queue entries
+   * - Fitter reader
+     - The prefetch buffer keeps whole 64-bit store words (46 bits before),
+       so each slot also carries the hit's 9-bit charge
+   * - Fitter pass
+     - The charge travels with the slot through stages 2 to 6. Stage 3:
+       ``offset = tick - t0``, which equals ``u - umin`` for every kept hit.
+       Stage 4: ``offset x K`` as three partial products (offset bits 4:0,
+       9:5 and 13:10), each kept to the bits below 2^20. Stage 5: bits
+       [19:16] of their sum, the segment. Stage 6: the segment as a one-hot
+       line, zero outside the slots of pass 3. Stage 7: the pass-3 keep bit
+       adds the charge to the line's sum
+   * - Segment sums (``cmt_fit_segments``)
+     - 16 sums of 17 bits with one adder behind an AND-OR read port that the
+       one-hot line selects, and ``Qtot`` summed from the charges in pass 3.
+       After pass 3 a one-hot scan line walks the 16 sums through the same
+       read port, one a cycle, and keeps ``Qmax``
+   * - Fitter sequence
+     - ``RATIO`` and ``DROP`` enter the entry registers at the take. ``t0``
+       and ``span`` are set when pass 2 ends instead of pass 3, with the same
+       values, because ``tref`` and ``umin`` do not change in pass 3. ``K`` is
+       divided on the shared divider before line 2. After pass 3 the scan
+       runs, then the shared multiplier forms ``256 x Qmax - RATIO x Qtot``
+       (``Qmax x 256`` as base, ``Qtot`` times ``RATIO`` subtracted in five
+       steps of two bits), and the spread is exceeded when ``RATIO`` is not 0
+       and the product is above 0. The end of the residual division decides
+       the record (span check, and no ``DROP`` with the spread exceeded) and
+       the veto count; ``VETOES`` counts at the fit's end beside
+       ``FIT_REJECTS``
+
+Fit schedule with the veto
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass takes 272 cycles: 6 of read lead, 258 slots (129 store words of two
+hits) and 8 of pipeline and hand-over. A product on the shared multiplier
+takes its steps plus 2 cycles and a division its quotient bits plus 3. None
+of these depends on the data, so every fit that reaches its record reaches
+it on the same cycle, and a fit that ends earlier waits longer. The figures
+below are ``core_clk`` cycles from the take, as the bench measured them on
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles, base
+     - Ends at, base
+     - Cycles, final
+     - Ends at, final
+   * - Pass 1
+     - 272
+     - 272
+     - 272
+     - 272
+   * - Line 1 (4 products, 2 divisions)
+     - 111
+     - 383
+     - 111
+     - 383
+   * - Pass 2
+     - 272
+     - 655
+     - 272
+     - 655
+   * - ``K = tdiv(2^20, span + 1)``, 21 quotient bits
+     -
+     -
+     - 24
+     - 679
+   * - Line 2
+     - 111
+     - 766
+     - 111
+     - 790
+   * - Pass 3, with the segment sums
+     - 272
+     - 1,038
+     - 272
+     - 1,062
+   * - Scan for ``Qmax`` (16 sums)
+     -
+     -
+     - 18
+     - 1,080
+   * - ``256 x Qmax - RATIO x Qtot`` (5 steps)
+     -
+     -
+     - 7
+     - 1,087
+   * - Residual division (10 bits)
+     - 13
+     - 1,051
+     - 13
+     - 1,100
+   * - Wait until the record is offered
+     - 229
+     - 1,280
+     - 180
+     - 1,280
+
+A line is 111 cycles: ``n x Suu`` 7, ``Su^2`` 13, ``n x Suw`` 7, ``Su x Sw``
+11, the slope division 26, ``m x Su`` 13 and the intercept division 34. The
+veto adds 49 cycles and leaves a margin of 180 cycles (14% of the fit). The
+fit still lasts 1,280 cycles from take to record offer, so the start rule
+``age + 321 <= 1024 - N``, the two fits per marker at full input rate and
+the workload's 4.0 cycles per word are unchanged. The hit store is read in
+the same cycles as before, since the charge was always in the store word.
+
+The order of the steps covers the hazards of the added logic:
+
+* ``umin`` and ``umax`` take their last update at the edge that raises the
+  pass's done, which the sequence sees a cycle later, when it loads
+  ``span + 1`` as the divisor of ``K``. The dividend 2^20 has no high part,
+  so the divider's overflow check never fires.
+* The sums are cleared when pass 3 starts. Its last charge is added at the
+  edge that raises done, and the scan reads the sums from two edges later.
+  The segment line is zero outside the slots of pass 3 and the scan line is
+  zero during it, so the two never select the read port together (an
+  assertion checks this).
+* ``offset <= span`` and ``K <= 2^20 / (span + 1)`` keep ``offset x K`` below
+  2^20, so dropping the higher bits of the partial products is exact. A span
+  of 0 gives ``K = 2^20``, held as 0, against an offset of 0.
+* ``256 x Qmax`` is at most 33,488,896 and ``RATIO x Qtot`` at most
+  66,846,976, both below 2^26 and well inside the 46-bit product.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The estimate counts the added registers and the logic around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Cells, estimate
+   * - Ingress
+     - 10
+     - 40
+   * - Peak finder and queue
+     - 103
+     - 400
+   * - Fitter reader
+     - 81
+     - 250
+   * - Fitter pass
+     - 124
+     - 1,200
+   * - Segment sums
+     - 323
+     - 960
+   * - Fitter sequence and counter
+     - 64
+     - 350
+   * - Total
+     - 705
+     - 3,200
+
+The trial synthesis of the patched RTL, with the base revision's script and
+settings, gave 48,557 cells (44,888 for the base revision in the same run),
+9,440 registers (8,722) and 1,877,240 um2 (1,814,721 um2). The veto adds
+3,669 cells (8.2%), 718 registers and 62,519 um2 of standard cells, about
+72,900 um2 once its flops take their scan twins. That is 1.9 points of
+utilization over the L (51.8% from the netlist) and about 56,300 cells after
+the tree and repair at the base revision's ratio, under the ceiling of
+63,000. It is also about 4,250 placed cells, more than the 2,900 that the
+architecture first reserved, so the fitter region is sized by area.
+
+The synthesizer's timing, with ideal clocks and before repair, gives a worst
+slack of -1.046 ns and a total of -54.5 ns (base -1.304 ns and -123.7 ns).
+The worst new paths are the stage-4 partial product and the segment sum
+adder, both at -0.43 ns, less than the pass's own products and residual
+(-0.8 to -1.3 ns before repair in both revisions), which meet timing after
+placement. The divider's negated quotient into ``intercept``, which passed
+in the base run, came out at -1.05 ns, most likely because the quotient now
+also loads ``K``. These figures
+move by a few tenths of a nanosecond whenever the RTL text changes, because
+the synthesizer draws its cells anew.
+
 Memories
 --------
 
@@ -236,12 +501,23 @@ pairs and runs to a buffer near the L's centre, from which it branches to
 the lane channels, the northwest arm, the band under the notch and the gated
 branches (clusters of at most eight, within the kit's fanout limit). The
 macro clock pins hang on four short branches of their own (one per bank pair,
-one for the hit store), so the macros are clocked before the registers. The
-offset needed at the fast corner is about 0.3 ns (the macros' input hold of
-0.32 to 0.45 ns plus 0.05 ns of hold uncertainty, against about 0.21 ns of
-clock-to-Q and wire) and the target is 0.5 ns, which also covers variation on
-the separate branches; the southern pairs reach it, the hit store and the
-northwest pair reach 0.40 and 0.35 ns over their 2 mm branches. link_clk has
+one for the hit store), so the macros are clocked before the registers.
+
+The offset that the macros need is derived at the fast corner, where their
+input hold binds. The fast view's input hold is 0.32 to 0.45 ns, and with
+0.05 ns of hold uncertainty a macro input needs 0.50 ns after its clock
+edge. The earliest data from a register reaches a macro pin about 0.21 ns
+after the register's clock (clock-to-output and a short wire), so the macro
+clock must lead the registers' mean arrival by at least 0.29 ns. The
+branches are separate from the register tree below the root, and 5% of
+on-chip variation on about 1 ns of insertion puts up to 0.05 ns between
+them, so the floor is 0.35 ns, and the clock-tree stage fails a branch
+below it. The lead also adds to the read paths, which start at the macros'
+clock pins, and takes from the setup of the macro inputs, whose paths start
+at registers next to the macros and have several nanoseconds to spare. The
+tree pads a branch toward 0.5 ns where its length allows. The two southern
+pairs reach about 0.54 ns; the hit store and the northwest pair, on
+branches of about 2 mm, reach 0.43 and 0.40 ns (run 007). link_clk has
 its own small tree at the output link.
 
 The design is one flat level, so its own timing is the flat timing.
@@ -406,8 +682,54 @@ Placement
 ~~~~~~~~~
 
 Tied inputs share tie cells, eight loads a cell. ``test_mode`` and
-``scan_en`` get buffer trees. The placer puts the fitter in the southeast
-corner below the hit store. The plan keeps the fitter's region beside the
-notch's vertical inner edge, with whitespace for the shower veto; that needs a
-placement region, which the flow does not set yet (see the run record of the
-first placement).
+``scan_en`` get buffer trees.
+
+Fitter region
+~~~~~~~~~~~~~
+
+The fitter and the output link are placed in an exclusive region round the
+notch's inner corner, so that the final revision's veto lands beside the notch
+in whitespace kept for it. The region follows the fitter's data flow. Its
+lower box lies in the band under the hit store, whose 64 read-data pins are
+spread along the macro's bottom edge, so the store's read path (6.45 to
+6.86 ns of the 8.695 ns period) ends in registers a few tens of microns from
+the pins. Its upper box runs up the notch's vertical inner edge, where the 67
+``cand_`` pins lie, and holds the output FIFO and the ``cand_`` register. The
+corner of the L between the two boxes faces the band that holds the candidate
+queue, which feeds the fitter one entry per fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Under the hit store
+     - (907.20, 873.29)
+     - (2186.40, 1000.44)
+   * - Beside the notch's vertical edge
+     - (907.20, 1000.44)
+     - (1307.52, 2199.96)
+
+The region's members are the registers and instantiated cells of the fitter,
+its clock gate, the output link and the link reset synchronizer, and every
+combinational cell whose loads all lie in the region; ``scripts/region_cells.py``
+lists them from the synthesized netlist (14,353 cells of 255,300 um2 with scan
+flops). Logic shared with other units stays outside. The region's size is set
+from the final revision. The veto adds about 8% of the base logic (about 71,000
+um2), and the region must still route at the placed density that the channels
+use, so it holds the fitter at about 40% after placement and the final
+revision near 55%. The region is 400.32 um wide beside the notch, 642,842 um2
+in all; the floorplan check fails it above 65%. The picture below (run 007)
+shows its members in red.
+
+.. image:: ../runs/images/alewife_cmt_region.png
+   :width: 320
+
+The notch is the link macro's, and the macro abuts its inner edges. The
+routing obstructions on every routing and cut layer start exactly on those
+edges, the rows and the placement blockage stop one core margin inside them,
+and the grid's stripes end on the obstructions, so no shape of the block lies
+past the L. The ``cand_`` pins touch the vertical edge from inside. The
+floorplan check reads every shape of the final GDS and fails on any that
+reaches past the notch edges.
