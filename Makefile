@@ -2,6 +2,7 @@ TOP := alewife_cmt
 DESIGN_JSON ?= design.json
 CONFIG := signoff/$(TOP).toml
 BUILD := build
+REVISION := base
 STAMPS := $(BUILD)/stamps
 
 SHELL := bash
@@ -58,20 +59,8 @@ ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
-# the placement stages do not rerun when a later stage's script changes
-FLOW_SCRIPTS := $(filter-out flow/cts.tcl flow/route.tcl flow/settings_backend.tcl,$(sort $(wildcard flow/*.tcl)))
-
-# hand-off views
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_ABSTRACT := $(VIEWS)/$(TOP)_abstract.lef
-VIEW_LEF := $(VIEWS)/$(TOP).lef
-VIEW_NETLIST := $(VIEWS)/$(TOP).v
-VIEW_SDC := $(VIEWS)/$(TOP).sdc
-VIEW_GDS := $(VIEWS)/$(TOP).gds
-VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
-VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
-VIEW_PORTS := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.ports)
+# the scripts of the stages up to placement; a later stage's script does not rerun them
+FLOW_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/scan_stitch.tcl
 
 # views that the GDS is streamed with: the layout is made with the flow platform's LEFs
 STREAM_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -82,7 +71,7 @@ STREAM_GDS := $(STREAM_PLATFORM)/gds/sg13g2_stdcell.gds \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final picture sim bench early equiv floorplan-check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final picture sim bench early equiv floorplan-check ci signoff signoff-base clean FORCE
 
 all: bench sim equiv early floorplan-check scan-check reset-check picture
 
@@ -125,10 +114,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off on the final layout, and the own scripts on the routed netlist
-signoff: all final views $(ROUTE_NETLIST)
+# the whole sign-off of both revisions, one after the other
+signoff: signoff-base signoff-veto
+
+# the sign-off of the revision that BUILD and CONFIG name, and the own scripts on
+# its routed netlist and final layout
+signoff-base: all final views-$(REVISION) $(ROUTE_NETLIST)
 	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(ROUTE_NETLIST) RESET_NETLIST=$(ROUTE_NETLIST)
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
+	python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FINAL_DEF) --gds $(FINAL_GDS) --top $(TOP) \
+	  | tee $(BUILD)/final/floorplan_check.txt
 	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:
@@ -286,51 +281,34 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha256
 	  $(STREAM_LEFS:%=--lef %) $(STREAM_GDS:%=--gds %) --out $(FINAL_GDS) > $(@D)/merge.log 2>&1 \
 	  || { tail -20 $(@D)/merge.log; exit 1; }
 
-.PHONY: views clean-views
+# hand-off views of the base and the final revision
+include views.mk
 
-views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC) $(VIEW_GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_PORTS)
+# final revision: the shower veto as patches on a copy of the base revision's
+# sources, built by the same rules in a build folder of its own
+VETO_BUILD := build/veto
+VETO_SOURCES := $(VETO_BUILD)/src
+VETO_PATCHES := $(sort $(wildcard eco/*.patch))
+VETO_COPIED := rtl tb model tests
+VETO_MAKE = $(MAKE) --no-print-directory BUILD=$(VETO_BUILD) DESIGN_JSON=design_veto.json CONFIG=signoff/$(TOP)_veto.toml REVISION=veto
 
-$(STAMPS)/views.sha256: $(ROUTE_DB) $(FINAL_DEF) $(FINAL_GDS) flow/views.tcl $(BACKEND_SETTINGS) scripts/lef_overlap.py \
-  $(FUNC_SDC) $(TECH_LEF) tools/tools.mk FORCE
-	$(call stamp,$(VIEW_FLAGS) $(VIEW_CORNERS))
+.PHONY: veto-sources signoff-veto
 
-# A timing model counts the driving cell of the clock port into every arc, so
-# the views are written from a copy of the constraints without driving cells.
-$(VIEW_SDC): $(STAMPS)/views.sha256
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $@.new
-	mv $@.new $@
+veto-sources: $(VETO_SOURCES)/applied
 
-$(VIEW_GDS): $(STAMPS)/views.sha256
-	mkdir -p $(@D)
-	cp $(FINAL_GDS) $@
+$(STAMPS)/veto_sources.sha256: $(VETO_PATCHES) $(shell find $(VETO_COPIED) -type f) FORCE
+	$(call stamp,$(VETO_COPIED))
 
-# the overlap shape marks the L, and the abstract must load over the kit's
-# technology LEF with the DEF's die and pins
-$(VIEW_LEF): $(STAMPS)/views.sha256 | $(VIEW_ABSTRACT)
-	python3 scripts/lef_overlap.py --settings flow/settings.tcl --def $(FINAL_DEF) $(VIEW_ABSTRACT) $@.new \
-	  > $(@D)/lef_overlap.log || { cat $(@D)/lef_overlap.log; exit 1; }
-	openroad -no_splash -exit <(printf '%s\n' 'read_lef $(TECH_LEF)' 'read_lef $@.new' \
-	  'set master [[ord::get_db] findMaster $(TOP)]' \
-	  'puts "$(TOP): [ord::dbu_to_microns [$$master getWidth]] x [ord::dbu_to_microns [$$master getHeight]] um, [llength [$$master getMTerms]] pins"') \
-	  > $(@D)/lef_load.log 2>&1 || { cat $(@D)/lef_load.log; exit 1; }
-	cat $(@D)/lef_overlap.log
-	tail -1 $(@D)/lef_load.log
-	mv $@.new $@
+$(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
+	rm -rf $(VETO_SOURCES) && mkdir -p $(VETO_SOURCES)
+	cp -r $(VETO_COPIED) $(VETO_SOURCES)/
+	for patch in $(VETO_PATCHES); do patch -p1 -s -N -d $(VETO_SOURCES) < $$patch || exit 1; done
+	sha256sum $(VETO_PATCHES) > $@
 
-# each timing model is read by the timer, and its ports are the abstract's
-# signal pins
-$(VIEWS)/$(TOP)_%.ports: $(STAMPS)/views.sha256 | $(VIEWS)/$(TOP)_%.lib $(VIEW_LEF)
-	sta -no_splash -exit <(printf '%s\n' 'read_liberty $(VIEWS)/$(TOP)_$*.lib' \
-	  'foreach pin [get_lib_pins $(TOP)_$*/$(TOP)/*] {' \
-	  '  if {![$$pin is_bus]} { puts "port [get_name $$pin] [get_property $$pin direction]" }' '}') \
-	  > $(@D)/$*.sta.log 2>&1 || { cat $(@D)/$*.sta.log; exit 1; }
-	awk '$$1 == "port" { print $$2, $$3 }' $(@D)/$*.sta.log | sort > $@.new
-	diff <(cut -d' ' -f1 $@.new) <(awk '$$1 == "PIN" && $$2 != "VDD" && $$2 != "VSS" { print $$2 }' $(VIEW_LEF) | sort)
-	echo "$(TOP)_$*.lib: $$(wc -l < $@.new) ports, as the abstract's signal pins"
-	mv $@.new $@
+# any target of the final revision: make veto-route, veto-bench, veto-views
+veto-%: $(VETO_SOURCES)/applied
+	$(VETO_MAKE) $*
 
-clean: clean-views
-
-clean-views:
-	rm -rf $(VIEWS) $(STAMPS)/views.sha256
+# the frozen outline and pins are compared with the base revision's final layout
+signoff-veto: $(VETO_SOURCES)/applied $(FINAL_DEF)
+	$(VETO_MAKE) signoff-base

@@ -92,13 +92,11 @@ def main():
     settings = read_settings(args.settings)
     die_width, die_height = settings["die_width"], settings["die_height"]
     notch_x, notch_y = settings["notch_x"], settings["notch_y"]
-    clearance = settings["notch_clearance"]
     notch = (notch_x, notch_y, die_width, die_height)
 
-    # the floorplan keeps metal out of the notch only beyond a clearance, and
-    # wiring can reach into that strip along the inner edges, so obstructions
-    # are cut back to the keep-out alone
-    keep_out = (notch_x + clearance, notch_y + clearance)
+    # the block owns nothing past its L, so obstructions stop at the notch's
+    # inner edges however far the abstract bloats them
+    keep_out = (notch_x, notch_y)
 
     with open(args.abstract) as handle:
         lines = handle.read().splitlines()

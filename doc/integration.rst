@@ -1,0 +1,333 @@
+Integration notes
+=================
+
+alewife-cmt is one flat hard block in IHP SG13G2, placed once on each trigger
+chip beside the link macro. Its outline is an L: the die is 2196.48 x 2211.30
+um, and the notch at its northeast corner, from (1317.60, 1213.38) um to the
+corner, belongs to the chip and holds the link macro. Two revisions share the
+outline, the pins and the macro positions. The base revision reports 0 in the
+record's flag bits, and the final revision adds the shower veto. Either can be
+placed in the same site without a change at the chip level.
+
+Hand-off views
+--------------
+
+Each revision's views are written by ``make views-base`` into ``build/views``
+and by ``make views-veto`` into ``build/veto/views``, from that revision's
+routed database and final DEF and GDS. ``make views`` writes both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``alewife_cmt.gds``
+     - Final layout with the kit's cell and SRAM layouts merged in
+   * - ``alewife_cmt.lef``
+     - Abstract: the L as an ``OVERLAP`` shape, signal pins, the ``VDD`` and
+       ``VSS`` pins on TopMetal1, obstructions on Metal1 to Metal5 and
+       TopMetal1 within the L
+   * - ``alewife_cmt.v``
+     - Routed netlist without fill cells
+   * - ``alewife_cmt_CORNER.spef``
+     - Parasitics of the routed wires at each corner
+   * - ``alewife_cmt_MODE_CORNER.lib``
+     - Timing model of each mode (``func``, ``shift``) at each corner, library
+       ``alewife_cmt_MODE_CORNER``
+   * - ``alewife_cmt_MODE_CORNER.sdc``
+     - The block's constraints in each mode, with the port budgets as numbers
+       at that corner
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The SRAMs have no m40C view, so the fast corner uses
+their ``fast_1p32V_m55C`` view. Each timing model is written in a session
+with its own corner alone, from the SDC of its mode and corner without the
+``set_driving_cell`` line, so the arcs hold no delay of an assumed driver.
+The clock insertion delay of the block is inside the arcs.
+
+Each SDC stands alone. It names no file and no helper procedure, and it is
+checked to load in OpenSTA with the view netlist and the kit's Liberty
+without a warning. The budgets are counted from the clock's arrival at the
+register nearest the mean, early for one edge of the window and late for
+the other, as the view script measured it on the routed layout. Output
+budgets written this way lose the common clock path credit between the
+launching register and that register, so an output slack with the written
+SDC is up to 0.11 ns smaller than at sign-off, and never larger. The check
+in ``make views`` compares every port's slack with both forms.
+
+Pins
+----
+
+Signal pins are 1.0 um long and 0.2 um wide and end on the die edge or on
+the notch's vertical inner edge. ``hit_`` enters on the west edge on
+Metal3, level with the ingress, so the hit finder can abut the west edge.
+``cand_`` leaves on Metal3 along the notch's vertical inner edge (x =
+1317.60 um), facing the link macro. The clocks, resets, test pins and scan
+chains are on the south edge on Metal2, the ``core_clk`` group between the
+two southern bank pairs and the ``link_clk`` group east of them. The tables
+below are generated from the base revision's final DEF by
+``make integration-pins``, and the final revision keeps these positions.
+
+.. include:: integration_pins.rst
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+     - 0.26 ns
+     - 0.05 ns
+   * - ``link_clk``
+     - 100 MHz (10 ns)
+     - 25 MHz (40 ns)
+     - 0.30 ns
+     - 0.05 ns
+
+The two clocks are asynchronous to each other, and every crossing between
+them is inside the block. The mean clock arrival at the registers in the
+sign-off of the base revision (run 006) is given below. The timing models
+carry it as the block's insertion delay, and the chip's clock tree must
+allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``core_clk``
+     - 1.751 ns
+     - 1.125 ns
+     - 0.763 ns
+   * - ``link_clk``
+     - 0.874 ns
+     - 0.581 ns
+     - 0.414 ns
+
+``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
+time. Each is released through a two-stage synchronizer in its own domain,
+so the chip needs no release timing. Each reset must be held low for at
+least 4 cycles of ``core_clk`` and 4 cycles of ``link_clk`` (40 ns at the
+functional frequencies), and both clocks must run while a reset is asserted
+and after it. After ``core_rst_n`` rises the block
+clears its vote banks and raises ``hit_ready`` about 516 ``core_clk`` cycles
+later. The reset pins are bounded to 8 ns from the pin to their
+synchronizers and have no hold relation to either clock.
+
+Port budgets
+------------
+
+A budget counts from the mean arrival of its clock at the block's
+registers. An input budget is the latest arrival of the input after that
+edge, and an output budget is the time that the chip needs after the
+block's output settles, before the next edge. The minimum is 0 ns
+everywhere. Every input is timed with an ``sg13g2_buf_4`` driver and every
+output with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``hit_data``, ``hit_type``, ``hit_valid``
+     - ``core_clk``
+     - in
+     - 3.5
+     - 16.0
+   * - ``hit_ready``
+     - ``core_clk``
+     - out
+     - 3.5
+     - 16.0
+   * - ``cand_ready``
+     - ``link_clk``
+     - in
+     - 4.5
+     - 16.0
+   * - ``cand_data``, ``cand_kind``, ``cand_valid``
+     - ``link_clk``
+     - out
+     - 4.5
+     - 16.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``
+     - ``core_clk``
+     - in
+     - 3.5
+     - 16.0
+   * - ``scan_out[6:0]``
+     - ``core_clk``
+     - out
+     - 3.5
+     - 16.0
+   * - ``scan_in[7]``
+     - ``link_clk``
+     - in
+     - 3.5
+     - 16.0
+   * - ``scan_out[7]``
+     - ``link_clk``
+     - out
+     - 3.5
+     - 16.0
+
+``hit_ready`` is driven by a register, and every ``cand_`` output comes from
+the output register, so the ``func`` timing models have no combinational
+arc from an input to an output.
+
+Test mode and scan
+------------------
+
+``test_mode`` is held at 1 in every test mode and at 0 in operation. With
+``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins
+clear the flops directly, and every SRAM enable is held off, so a shift
+never writes a memory. ``scan_en`` selects the scan inputs of every flop
+and opens every clock gate. The block is timed in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 115 MHz and 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz on both pins
+
+Every flop is on one of eight chains. Chain 7 holds every ``link_clk`` flop
+and shifts on ``link_clk``, and chains 0 to 6 share the ``core_clk`` flops.
+Both clocks must run during a shift, and both reset pins must be held high.
+The lengths below are those of the base revision's routed netlist, as the
+scan shift check traced them. The final revision's chains are longer by its
+added flops, and its own scan check report gives their lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops on each chain
+   * - 0 to 4
+     - ``core_clk``
+     - 1,233
+   * - 5 and 6
+     - ``core_clk``
+     - 1,234
+   * - 7
+     - ``link_clk``
+     - 89
+
+Memories
+--------
+
+The block holds seven SRAM macros: six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+vote banks and one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` hit store. The BIST
+ports of every macro (``BIST_EN``, ``BIST_CLK``, ``BIST_MEN``, ``BIST_WEN``,
+``BIST_REN``, ``BIST_ADDR``, ``BIST_DIN``, ``BIST_BM`` on each port) are tied
+to 0 inside the block and are not brought out, so a chip-level memory BIST
+cannot reach these memories.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's only supply pins. Both are vertical
+TopMetal1 stripes 2.2 um wide at a pitch of 100.8 um, the two nets
+alternating every 50.4 um, and the chip joins them from its TopMetal2 grid.
+The L has 21 ``VDD`` and 22 ``VSS`` stripes, and the stripes under the notch
+stop at its horizontal inner edge.
+
+The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
+between the block and the chip. In the sign-off of the base revision (run
+006) the block's own drop, with ideal supplies at its TopMetal1 pins and
+80.8 mW on the workload run, is given below together with the share left to
+the chip's grid and package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Left to the chip
+   * - ``VDD``
+     - 1.04 mV (0.087%)
+     - 34.96 mV (2.913%)
+   * - ``VSS``
+     - 1.01 mV (0.084%)
+     - 34.99 mV (2.916%)
+
+The plan's worst-case estimate is about 131 mW, with every bank reading and
+writing in each cycle, so the chip should size its grid for that figure
+rather than for the workload run.
+
+Notch keep-out
+--------------
+
+The block owns nothing past its L. The link macro abuts the notch's inner
+edges: the vertical edge at x = 1317.60 um from y = 1213.38 um to the top of
+the die, and the horizontal edge at y = 1213.38 um from x = 1317.60 um to
+the east side. The LEF marks the L with its ``OVERLAP`` shape, and its
+obstructions stop at the inner edges, so the notch is free on every layer
+for the link macro and its wiring. The ``cand_`` pins end exactly on the
+vertical edge.
+
+Note that the GDS boundary layer (``prBoundary``) of the block covers its
+whole bounding box, the notch included. The L is given by the LEF only.
+
+Note also that the final GDS of run 006 reaches past its L. A Metal5 wire
+along the horizontal inner edge between x = 1317.60 and 1334.55 um lies
+0.10 um past it, with its Via4 and a Metal4 landing 0.145 um past it near x
+= 1334.4 um, because that floorplan blocked routing only from 0.48 um inside
+the notch. The floorplan now blocks every routing and cut layer from the
+inner edges themselves, and the floorplan check of the final layout at
+sign-off fails on any shape past the L. A layout that has not passed that
+check must not be abutted.
+
+Metal fill and density
+----------------------
+
+The block holds fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) but no
+metal fill and no decap cells. The kit's density rules were not checked on
+the block. TopMetal1 covers about 4.4% of the block against the kit's
+minimum of 25%, so metal fill on every layer and the density checks are
+left to the chip.
+
+TopMetal2
+---------
+
+The block draws nothing on TopMetal2, and its LEF has no TopMetal2
+obstruction, so the chip may route and strap over the whole L on
+TopMetal2. The chip's own TopMetal2 must keep the kit's rule TM2.bR: 5 um
+between two lines where one is wider than 5 um and they run side by side
+for more than 50 um, in straps and rings too.
+
+Flag bits of the final revision
+-------------------------------
+
+The two low bits of a track record (``flags``, bits [1:0]) are 0 in the
+base revision. In the final revision ``flags[0]`` is 1 when the shower veto
+was enabled for the candidate, which is when the ``RATIO`` field of
+``VETO_RATIO`` (0x4C) was not 0, and ``flags[1]`` is 1 when the candidate's
+segment charges spread beyond that ratio. With the ``DROP`` bit of
+``VETO_RATIO`` set, such a candidate sends no record. The register resets
+to 0, and with it at 0 the final revision's records are identical to the
+base revision's, so a chip that never writes ``VETO_RATIO`` sees the same
+records from either revision. The rule and the counter ``VETOES`` (0x76) are
+specified in the interface specification, section Shower veto.
