@@ -53,7 +53,7 @@ SIM_SEED := 1
 $(BUILD)/sim/$(SIM_TEST).log: $(STAMPS)/sim.sha256
 	mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(BENCH_MODELS) > $(@D)/files.f
-	$(SIM) sim -f $(@D)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST) > $@.new 2>&1 \
+	$(SIM) sim -f $(@D)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST) +cases=$(BENCH_DATA) > $@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	tail -1 $@.new | grep -qx 'BENCH PASS' || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
