@@ -296,13 +296,17 @@ VETO_MAKE = $(MAKE) --no-print-directory BUILD=$(VETO_BUILD) DESIGN_JSON=design_
 
 veto-sources: $(VETO_SOURCES)/applied
 
-$(STAMPS)/veto_sources.sha256: $(VETO_PATCHES) $(shell find $(VETO_COPIED) -type f) FORCE
-	$(call stamp,$(VETO_COPIED))
+VETO_CASE_GENERATORS := model/gen_cases.py model/gen_veto_cases.py
 
+$(STAMPS)/veto_sources.sha256: $(VETO_PATCHES) $(shell find $(VETO_COPIED) -type f) FORCE
+	$(call stamp,$(VETO_COPIED) $(VETO_CASE_GENERATORS))
+
+# the final revision's cases come from its patched model and generators
 $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	rm -rf $(VETO_SOURCES) && mkdir -p $(VETO_SOURCES)
 	cp -r $(VETO_COPIED) $(VETO_SOURCES)/
 	for patch in $(VETO_PATCHES); do patch -p1 -s -N -d $(VETO_SOURCES) < $$patch || exit 1; done
+	cd $(VETO_SOURCES) && for generator in $(VETO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
 	sha256sum $(VETO_PATCHES) > $@
 
 # any target of the final revision: make veto-route, veto-bench, veto-views

@@ -1,0 +1,66 @@
+include = "signoff/alewife_cmt.limits.toml"
+name = "alewife_cmt_veto"
+design = "design_veto.json"
+
+[files]
+synth = "build/veto/synth/alewife_cmt.v"
+def = "build/veto/final/alewife_cmt.def"
+gds = "build/veto/final/alewife_cmt.gds"
+
+# The final revision is placed and routed again on the base revision's floorplan and
+# grid, so only the outline and the pins are held to the base layout.
+[frozen]
+start = "build/final/alewife_cmt.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "The shower veto changes the ingress, the queue and the fitter, and synthesis of the patched RTL renames and remaps most gates, so the netlist, placement and clock tree are built again from the base revision's floorplan; the outline, the pin shapes and the pin order stay those of the base revision."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the flops after the floorplan and the chains are stitched after placement. In functional operation scan_en is low."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "Each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "In test mode the synchronizers are bypassed, and the reset pins are held inactive while the chains shift."
+
+# output FIFO between core_clk and link_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_out.write_gray", "u_link_out.clear_request", "u_link_out.read_gray", "u_link_out.read_acknowledge", "u_link_out.read_reset"]
+reason = "The FIFO pointers are Gray coded and the reset handshake flags are levels, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_out.storage"]
+reason = "FIFO words are read on link_clk only once the synchronized write pointer covers them."
+
+# The extra rules run on one core and are left out at a release of a block of
+# over 10,000 cells, as this one is; the main rules run in full.
+[decks]
+extra_rules = false
