@@ -156,3 +156,106 @@ Second review
        coefficients that are multiples of 128; the fit unwraps ticks about
        its first in-band hit.
      - ``tracks``
+
+Review of the final revision
+----------------------------
+
+The review of the final revision's plan worked the cases below against the
+requirements and the plan of the shower veto. Each finding was then read
+against the patched RTL, which needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - At the base revision's ratio of placed to synthesized cells, the
+       veto's 3,669 added cells become about 4,250 placed cells, against the
+       2,900 first reserved beside the notch. The veto's plan gave neither
+       the fitter region's area nor its density.
+     - serious
+     - The 2,900-cell figure is withdrawn. The plan gives the region's area
+       (642,842 um2) and its limit of 65%. Placed on the base floorplan, the
+       final revision fills it to 49.4%.
+     - Floorplan check (region rule) on the placement of the final revision
+   * - V2
+     - MIN_HITS 16, 40 kept hits, span 3,000 below SPAN_MIN 4,096, all
+       charge in one segment, RATIO 84. The plan counted a veto from the
+       product alone, where the specification gives ``FIT_REJECTS`` +1 and
+       ``VETOES`` +0. When pass 2 keeps no hit, ``span + 1`` comes from the
+       start values of ``umin`` and ``umax`` and seemed to leave the
+       divider's range.
+     - minor
+     - The RTL gates the count and ``flags[1]`` with both lines and the span
+       check, and the plan and the specification now say so. With no kept
+       hit the divisor is 2 and ``K`` is 2^19, the division keeps its 24
+       cycles, and line 2 fails, so ``K`` is unused.
+     - ``veto_tracks`` (a short shower rejected for its span, with no veto
+       counted). ``ordering`` on the final revision has a fit whose pass 2
+       keeps no hit, with the veto off. No case has one with the veto on.
+   * - V3
+     - The plan said that the hit store is read in the same cycles as
+       before, but pass 3 runs 24 cycles later (790 to 1,062 against 766 to
+       1,038), even at RATIO 0. Equal port timing at the reset value rested
+       on this shift never reaching ``hit_ready`` under burst input.
+     - minor
+     - The plan states the shift and why it cannot reach ``hit_ready``. A
+       hit write always wins the store's port at edge 2, ``hit_ready``
+       depends on the ingress alone, and pass 3 still ends 218 cycles
+       before the fit ends.
+     - ``burst`` on the final revision with ``VETO_RATIO`` at reset, where
+       the bench fails any low ``hit_ready`` outside the 4-cycle slot
+   * - V4
+     - The plan named the stage-4 partial product and the segment sum adder
+       as the worst new paths at -0.43 ns. The divider's quotient into
+       ``intercept``, which passed in the base run, was at -1.05 ns and set
+       the worst slack of the final revision's synthesis, and nothing showed
+       it closing after placement.
+     - minor
+     - The plan names the quotient path as the veto's worst path in the
+       synthesis estimate and gives the placed result. The final revision
+       meets setup at placement with a worst slack of +0.78 ns, on the hit
+       store's read data, so the path keeps its single cycle.
+     - Setup timing at the placement of the final revision
+   * - V5
+     - Span 7 gives ``K = 131,072`` and uses only the even segments, and
+       span 1 uses only segments 0 and 8, so a track of even charge is
+       vetoed at every RATIO up to 31 and 127. SPAN_MIN 0 to 14 allows such
+       spans, and the specification said that a segment is about
+       ``(span + 1) / 16`` ticks long.
+     - minor
+     - The specification states that every segment holds a tick only from a
+       span of 15, and that SPAN_MIN should be 15 or more with the veto on.
+       The rule is unchanged.
+     - None. No case has a span below 15 with the veto on.
+   * - V6
+     - ``K`` rounds down, so a uniform track has unequal segments. At span
+       4,096 (``K = 255``) segment 0 holds 258 ticks and segment 15 holds
+       241, and one hit of charge q per tick gives
+       256 x 258q > 16 x 4,097q, vetoed at RATIO 16. Seventeen kept hits
+       spread evenly over span 4,500 are vetoed at every RATIO up to 30.
+     - minor
+     - The specification gives the segment lengths and the RATIO that a
+       clean track needs. Even charge passes from 17 at a span of 255 or
+       more and needs up to 31 at shorter spans, and n2 hits of equal charge
+       pass only when ``RATIO x n2 >= 256 x ceil(n2 / 16)``. The rule is
+       unchanged.
+     - Every ``veto_`` case compares the segments with the model, and
+       ``veto_tracks`` has equal segment sums at RATIO 16 and 15. No case
+       has even charge per tick at RATIO 16 or a sparse track at the bound.
+
+The review also worked through these points and found them sound: the
+specification's example (``K = 232``, segment 8, RATIO 84 and 85), ``K`` and
+the segment for every span from 0 to 16,383 with the exact truncation of the
+partial products, the segment offset across the tick wrap, the widths of the
+sums and of the veto product, the RATIO limits (0, 1 to 15, 16, 255, 256 and
+more, equality and ``Qtot = 0``), empty segments, the schedule with its
+180-cycle margin and the start limit at age 447, the one-cycle read, add and
+write of the segment sums and their clear, the outcome and counters of every
+kind of fit, writes to ``VETO_RATIO`` around a marker, the reset values and
+the size arithmetic.

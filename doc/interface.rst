@@ -492,7 +492,7 @@ Shower veto
 The final revision rejects candidates whose charge is bunched along the
 track, as in an electromagnetic shower. The fit divides the span of the kept
 hits into 16 segments, sums the charge in each, and compares the largest
-segment sum with the mean. The base revision has no veto: its ``flags`` are
+segment sum with the mean. The base revision has no veto. Its ``flags`` are
 always 0, ``VETO_RATIO`` reads 0 and ``VETOES`` is an unused address.
 
 ``RATIO`` and ``DROP`` are the fields of ``VETO_RATIO``, which the core reset
@@ -510,8 +510,7 @@ Segments
   ``span = umax - umin`` from pass 2 and ``K = tdiv(2^20, span + 1)``, so
   ``64 <= K <= 2^20``. In pass 3 each kept hit (each hit summed into ``Se``)
   falls in segment ``s = ((u - umin) x K) >> 16``, which is 0 to 15 because
-  ``0 <= u - umin <= span``. Each segment is about ``(span + 1) / 16`` ticks
-  long.
+  ``0 <= u - umin <= span``.
 
 Sums
   ``Q[s]`` is the sum of the 9-bit charges of the kept hits in segment ``s``,
@@ -547,14 +546,70 @@ For example, a span of 4,500 ticks gives ``K = 232``, and a kept hit at
 
 ``flags[0]`` is 1 when the candidate's ``RATIO`` is not 0, and ``flags[1]``
 is 1 when its spread was exceeded, so 10 never occurs. With ``DROP = 1`` a
-candidate whose spread is exceeded sends no record: its fit ends without a
-record and is counted in ``FIT_REJECTS``. ``VETOES`` counts every candidate
-whose spread was exceeded, sent or dropped, at the edge at which its fit
-ends, 1,280 cycles after its take. The fit keeps its length, so records,
-takes and counters keep the timing of the base revision.
+candidate whose spread is exceeded sends no record. Its fit ends without a
+record and is counted in ``FIT_REJECTS``.
+
+``VETOES`` counts each fit whose spread was exceeded, whether its record was
+sent or dropped. It counts at the edge at which the fit ends, 1,280 cycles
+after the take, which is the edge at which the record is offered or
+``FIT_REJECTS`` counts. Like ``FIT_REJECTS`` it saturates at 65,535 and is
+cleared by the core reset. A fit that fails a line or the span check counts
+in ``FIT_REJECTS`` alone, however its charge lies. This includes a fit whose
+pass 2 keeps no hit, since ``n2 = 0`` gives ``D = 0`` for line 2. An entry
+removed at its take (``FIT_DROPS``) is not fitted and never counts. The fit
+keeps its length, so records, takes and counters keep the timing of the
+base revision.
 
 With ``RATIO = 0``, its reset value, the final revision gives the same
-records, counters and timing as the base revision.
+records, answers, counters and port timing as the base revision.
+
+Segment lengths
+  Segment ``s`` starts at the offset ``u - umin = ceil(s x 2^16 / K)``, so
+  the rounding of ``K`` makes the segments unequal. From a span of 15,
+  segment 0 is the longest and segment 15 the shortest. At a span of 4,096
+  (``K = 255``) segment 0 holds 258 ticks, segments 1 to 14 hold 257 and
+  segment 15 holds 241. The segments are equal only when ``span + 1`` is a
+  power of two from 16 up.
+
+Short spans
+  Every segment holds at least one tick only from a span of 15. Below it
+  some segments can never hold a hit. A span of 7 uses only the even
+  segments and a span of 1 only segments 0 and 8, so a track of even
+  charge is vetoed at every ``RATIO`` up to 31 at a span of 7 and up to
+  127 at a span of 1. With the veto on, ``SPAN_MIN`` should be 15 or more.
+
+Clean tracks
+  Because the segments are unequal, a track with its charge spread evenly
+  is exceeded at a ``RATIO`` of 16 unless its segments are equal. With the
+  charge spread evenly over the ticks of the span, the least ``RATIO`` that
+  is never exceeded falls as the span grows, as the table below gives. A
+  track of ``n2`` kept hits of equal charge has at least ``ceil(n2 / 16)``
+  of them in one segment, so it passes only when
+  ``RATIO x n2 >= 256 x ceil(n2 / 16)``. This asks for 31 at 17 hits, 26 at
+  20 hits and 24 at 33 hits. Hits spread evenly along the track can still
+  put one hit more than that into the longest segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Longest segment over the mean length, at most
+     - Least ``RATIO`` never exceeded by even charge
+   * - 15 and more
+     - 1.882 (span 16)
+     - 31
+   * - 32 and more
+     - 1.455 (span 32)
+     - 24
+   * - 64 and more
+     - 1.231 (span 64)
+     - 20
+   * - 128 and more
+     - 1.116 (span 128)
+     - 18
+   * - 255 and more
+     - 1.059 (span 271)
+     - 17
 
 Output link
 -----------

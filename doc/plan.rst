@@ -227,9 +227,9 @@ The final revision adds the shower veto of the interface specification
 ``eco/veto_rtl.patch`` applied to a copy, and it adds one module,
 ``cmt_fit_segments``. Outline, pins, macros, grid and clocks are those of the
 base revision. With ``VETO_RATIO`` at its reset value the patched RTL gives
-the base revision's records, answers and counters cycle for cycle. The base
-readback case is the exception, because it writes ``VETO_RATIO`` and expects
-the reserved register to read 0.
+the base revision's records, answers and counters at the ports cycle for
+cycle. The base readback case is the exception, because it writes
+``VETO_RATIO`` and expects the reserved register to read 0.
 
 Changes by unit
 ~~~~~~~~~~~~~~~
@@ -268,14 +268,17 @@ Changes by unit
      - ``RATIO`` and ``DROP`` enter the entry registers at the take. ``t0``
        and ``span`` are set when pass 2 ends instead of pass 3, with the same
        values, because ``tref`` and ``umin`` do not change in pass 3. ``K`` is
-       divided on the shared divider before line 2. After pass 3 the scan
-       runs, then the shared multiplier forms ``256 x Qmax - RATIO x Qtot``
-       (``Qmax x 256`` as base, ``Qtot`` times ``RATIO`` subtracted in five
-       steps of two bits), and the spread is exceeded when ``RATIO`` is not 0
-       and the product is above 0. The end of the residual division decides
-       the record (span check, and no ``DROP`` with the spread exceeded) and
-       the veto count; ``VETOES`` counts at the fit's end beside
-       ``FIT_REJECTS``
+       divided on the shared divider before line 2, with ``span + 1`` formed
+       in 15 bits (1 to 16,384). After pass 3 the scan runs, then the shared
+       multiplier forms ``256 x Qmax - RATIO x Qtot`` (``Qmax x 256`` as
+       base, ``Qtot`` times ``RATIO`` subtracted in five steps of two bits),
+       and the spread is exceeded when ``RATIO`` is not 0 and the product is
+       above 0. Only a fit that passed both lines reaches the end of the
+       residual division, which decides the record (span check, and no
+       ``DROP`` with the spread exceeded) and the veto count (span check and
+       spread exceeded). ``VETOES`` counts at the fit's end beside
+       ``FIT_REJECTS``, and a fit that fails a line or the span check never
+       counts in it
 
 Fit schedule with the veto
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,8 +355,18 @@ A line is 111 cycles: ``n x Suu`` 7, ``Su^2`` 13, ``n x Suw`` 7, ``Su x Sw``
 veto adds 49 cycles and leaves a margin of 180 cycles (14% of the fit). The
 fit still lasts 1,280 cycles from take to record offer, so the start rule
 ``age + 321 <= 1024 - N``, the two fits per marker at full input rate and
-the workload's 4.0 cycles per word are unchanged. The hit store is read in
-the same cycles as before, since the charge was always in the store word.
+the workload's 4.0 cycles per word are unchanged.
+
+The charge was always in the store word, so the veto adds no store read.
+Pass 3 and its reads do move 24 cycles later, to 790 to 1,062 from the take
+(766 to 1,038 in the base revision), and they still end 218 cycles before the
+fit does, inside the time that the start rule covers. The move cannot reach
+``hit_ready``. A hit is written at edge 2 after its acceptance and its write
+always wins the store's single port, so a fitter read only waits for the
+next free cycle, and ``hit_ready`` is driven by the ingress alone (the
+4-cycle slot, the bank clear and waiting answers). The reader's lead of 6
+cycles covers the cycles lost to writes at any input rate, so every pass
+keeps its 272 cycles.
 
 The order of the steps covers the hazards of the added logic:
 
@@ -361,6 +374,11 @@ The order of the steps covers the hazards of the added logic:
   pass's done, which the sequence sees a cycle later, when it loads
   ``span + 1`` as the divisor of ``K``. The dividend 2^20 has no high part,
   so the divider's overflow check never fires.
+* When pass 2 keeps no hit, ``umin`` and ``umax`` keep their start values
+  (8,191 and -8,192), whose difference modulo 2^14 is 1. The divisor is then
+  2 and ``K`` is 2^19, and the division runs its 24 cycles as for any other
+  span. The divisor is never 0. Line 2 then fails (``n2 = 0`` gives
+  ``D = 0``), so this ``K`` is never used.
 * The sums are cleared when pass 3 starts. Its last charge is added at the
   edge that raises done, and the scan reads the sums from two edges later.
   The segment line is zero outside the slots of pass 3 and the scan line is
@@ -412,19 +430,24 @@ settings, gave 48,557 cells (44,888 for the base revision in the same run),
 72,900 um2 once its flops take their scan twins. That is 1.9 points of
 utilization over the L (51.8% from the netlist) and about 56,300 cells after
 the tree and repair at the base revision's ratio, under the ceiling of
-63,000. It is also about 4,250 placed cells, more than the 2,900 that the
-architecture first reserved, so the fitter region is sized by area.
+63,000. The fitter region is sized by area and holds 642,842 um2 (see
+Fitter region). Placed on the base revision's floorplan, the final revision
+fills it to 49.4% (18,096 members of 317,865 um2), under the floorplan
+check's limit of 65%.
 
 The synthesizer's timing, with ideal clocks and before repair, gives a worst
-slack of -1.046 ns and a total of -54.5 ns (base -1.304 ns and -123.7 ns).
-The worst new paths are the stage-4 partial product and the segment sum
-adder, both at -0.43 ns, less than the pass's own products and residual
-(-0.8 to -1.3 ns before repair in both revisions), which meet timing after
-placement. The divider's negated quotient into ``intercept``, which passed
-in the base run, came out at -1.05 ns, most likely because the quotient now
-also loads ``K``. These figures
-move by a few tenths of a nanosecond whenever the RTL text changes, because
-the synthesizer draws its cells anew.
+slack of -1.046 ns and a total of -54.5 ns (base -1.304 ns and -123.7 ns). The
+worst path that the veto adds is the divider's negated quotient into
+``intercept``, at -1.05 ns, which is that run's worst slack. It passed in the
+base run, and the quotient now also loading ``K`` most likely explains the
+change. The stage-4 partial product and the segment sum adder follow at
+-0.43 ns, less than the pass's own products and residual (-0.8 to -1.3 ns
+before repair in both revisions). These estimates move by a few tenths of a
+nanosecond whenever the RTL text changes, because the synthesizer draws its
+cells anew. The placement of the final revision meets setup with a worst slack
+of +0.78 ns, on the hit store's read data, and the ``intercept`` registers are
+not among its five worst endpoints, the last of which has +0.99 ns. The
+quotient path therefore keeps its single cycle and gets no register.
 
 Memories
 --------
