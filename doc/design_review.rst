@@ -195,9 +195,9 @@ against the patched RTL, which needed no change.
        check, and the plan and the specification now say so. With no kept
        hit the divisor is 2 and ``K`` is 2^19, the division keeps its 24
        cycles, and line 2 fails, so ``K`` is unused.
-     - ``veto_tracks`` (a short shower rejected for its span, with no veto
-       counted). ``ordering`` on the final revision has a fit whose pass 2
-       keeps no hit, with the veto off. No case has one with the veto on.
+     - ``veto_tracks``: a short shower rejected for its span with no veto
+       counted, and a fit at TRIM 0 and RATIO 16 whose pass 2 keeps no hit
+       (no record, ``FIT_REJECTS`` counts and ``VETOES`` does not)
    * - V3
      - The plan said that the hit store is read in the same cycles as
        before, but pass 3 runs 24 cycles later (790 to 1,062 against 766 to
@@ -232,7 +232,9 @@ against the patched RTL, which needed no change.
      - The specification states that every segment holds a tick only from a
        span of 15, and that SPAN_MIN should be 15 or more with the veto on.
        The rule is unchanged.
-     - None. No case has a span below 15 with the veto on.
+     - ``veto_tracks``: span 7 at RATIO 31 and 32 (even segments only) and
+       span 1 at RATIO 127 with DROP and at 128 (segments 0 and 8), with
+       SPAN_MIN 0
    * - V6
      - ``K`` rounds down, so a uniform track has unequal segments. At span
        4,096 (``K = 255``) segment 0 holds 258 ticks and segment 15 holds
@@ -245,9 +247,10 @@ against the patched RTL, which needed no change.
        more and needs up to 31 at shorter spans, and n2 hits of equal charge
        pass only when ``RATIO x n2 >= 256 x ceil(n2 / 16)``. The rule is
        unchanged.
-     - Every ``veto_`` case compares the segments with the model, and
-       ``veto_tracks`` has equal segment sums at RATIO 16 and 15. No case
-       has even charge per tick at RATIO 16 or a sparse track at the bound.
+     - ``veto_tracks``: one hit per tick over span 143, where ``K`` gives
+       segment 0 ten ticks, exceeded at RATIO 16 and 17 and passed at 18.
+       The other spans of the table and a sparse track at the bound are not
+       run.
 
 The review also worked through these points and found them sound: the
 specification's example (``K = 232``, segment 8, RATIO 84 and 85), ``K`` and

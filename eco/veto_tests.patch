@@ -257,14 +257,14 @@
          check(set(answers[address]) == {0}, "readback: unused 0x%02x" % address)
 --- /dev/null
 +++ b/model/gen_veto_cases.py
-@@ -0,0 +1,460 @@
+@@ -0,0 +1,554 @@
 +#!/usr/bin/env python3
 +import os
 +import random
 +import sys
 +
 +sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-+from cmt_model import BINS, LANES, SEGMENTS, VETO_RATIO, VETOES, WINDOW, expect_lines, fit, tdiv
++from cmt_model import BINS, LANES, SEGMENTS, VETO_RATIO, VETOES, WINDOW, expect_lines, fit, signed, tdiv
 +from gen_cases import (BAND, FIT_REJECTS, HALF, ID, MIN_HITS, RECORDS, SPAN_MIN, STATUS, TRIM, CASES, Stim, Tracer,
 +                       check, decode, slope)
 +
@@ -510,18 +510,112 @@
 +        plan.append((HALF, rho, sums_of(points, [511] * len(points)), setting))
 +    stim.idle(1500)
 +    stim.status()
++    earlier = len(plan)
++
++    # TRIM 0 leaves no hit within the trim of a line through scattered hits, so
++    # line 2 has n2 = 0 and the shower's spread must not be judged
++    stim.note("veto on, no hit kept by the refit")
++    stim.setup(threshold=30, trim=0)
++    stim.ratio(16)
++    trimmed_rho, points = stim.plant(4, 60, 40, step=5, jitter=12)
++    stim.hits([stim.noise() for _ in range(260)])
++    stim.charged(points, shower(points))
++    stim.marker()
++    stim.setup(trim=32)
++    stim.idle(1500)
++    stim.read(VETOES)
++    stim.read(FIT_REJECTS)
++
++    # tracks drawn in angle bin 9 with its wire coefficient rewritten, so a short
++    # or dense track votes one bin and spreads over many bins of every other angle
++    redrawn = 9
++
++    def drawn(cos, hits, setting, charge=100, note=None, **fitter):
++        if note:
++            stim.note(note)
++        stim.write(redrawn, cos)
++        stim.ratio(setting)
++        stim.setup(**fitter)
++        raw = sum(wire * cos + offset * 128 for wire, offset in hits) // len(hits)
++        while True:
++            rho = stim.rng.randrange(128)
++            start = (rho * (1 << 14) + (1 << 13) - raw) // 128
++            points = [(wire, start + offset) for wire, offset in hits]
++            if all(0 <= tick < 16384 for wire, tick in points):
++                break
++        center = rho * (1 << 14) + (1 << 13)
++
++        def band(point):
++            return abs(signed(point[0] * cos + point[1] * 128 - center, 21))
++
++        check(max(map(band, points)) <= 2048, "drawn track leaves its band")
++        noise = []
++        while len(noise) < 300 - len(points):
++            point = stim.noise()
++            if band(point) > 4 * 8192:
++                noise.append(point)
++        stim.hits(noise)
++        charges = [charge] * len(points)
++        stim.charged(points, charges)
++        stim.marker()
++
++        stim.write(redrawn, -128 * slope(redrawn))
++        restore = {"span_min": 2000, "trim": 32}
++        stim.setup(**{name: restore[name] for name in fitter})
++        stim.idle(400)
++        sums = sums_of(points, charges)
++        plan.append((redrawn, rho, sums, setting))
++        return points, sums
++
++    # spans below 15: span 7 reaches only the even segments and span 1 only
++    # segments 0 and 8, so even charge is exceeded up to RATIO 31 and 127
++    seven = [(200 + 4 * offset + lane, offset) for offset in range(8) for lane in range(4)]
++    for setting in (31, 32):
++        points, sums = drawn(-32, seven, setting, note="span 7, even charge, ratio %d" % setting, span_min=0)
++        check(occupied(points) == list(range(0, SEGMENTS, 2)), "span 7 in segments %s" % occupied(points))
++        check(exceeded(sums, setting) == (setting < 32), "span 7 at ratio %d: %s" % (setting, sums))
++
++    one = [(200 + 16 * offset + lane, offset) for offset in range(2) for lane in range(16)]
++    for setting in (DROP | 127, 128):
++        points, sums = drawn(-8, one, setting, note="span 1, even charge, setting 0x%04x" % setting,
++                             span_min=0, trim=128)
++        check(occupied(points) == [0, 8], "span 1 in segments %s" % occupied(points))
++        check(exceeded(sums, setting) == (setting & 0x1FF < 128), "span 1 at ratio %d: %s" % (setting & 0x1FF, sums))
++
++    # span 143 splits into 16 equal parts of 9 ticks, but K = 7,281 rounds down
++    # and segment 0 holds 10, so one hit per tick is exceeded at RATIO 16 and 17
++    # and passes at 18, the bound for spans from 128
++    dense = [(100 + offset, offset) for offset in range(144)]
++    for setting in (16, 17, 18):
++        points, sums = drawn(-128, dense, setting, note="span 143, one hit per tick, ratio %d" % setting,
++                             span_min=100)
++        places = segments(points)
++        counts = [places.count(segment) for segment in range(SEGMENTS)]
++        check(counts[0] == 10 and max(counts[1:]) == 9, "span 143: ticks per segment %s" % counts)
++        check(exceeded(sums, setting) == (setting < 18), "span 143 at ratio %d: %s" % (setting, sums))
++
++    stim.idle(1500)
++    stim.read(VETOES)
++    stim.read(FIT_REJECTS)
++    stim.read(RECORDS)
 +    stim.end()
 +
 +    model = run(stim)
 +    vetoes = verify("veto_tracks", model, plan)
-+    largest = plan[-2][2]
++    largest = plan[earlier - 2][2]
 +    check(max(largest) == 102200 and sum(largest) == 130816, "largest: sums %s" % largest)
++    before = sum(exceeded(sums, setting) for angle, rho, sums, setting in plan[:earlier])
 +    dropped = sum(exceeded(sums, setting) and setting & DROP != 0 for angle, rho, sums, setting in plan)
-+    check(readings(model, VETOES) == [2, vetoes - 1, vetoes], "veto_tracks: VETOES %s" % readings(model, VETOES))
-+    check(readings(model, FIT_REJECTS)[0] == 2, "veto_tracks: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
-+    check(model.counters["fit_rejects"] == dropped + 1 == 2 and model.counters["fit_drops"] == 0, "veto_tracks: rejects")
++    check(readings(model, VETOES) == [2, before - 1, before, before, vetoes],
++          "veto_tracks: VETOES %s" % readings(model, VETOES))
++    check(readings(model, FIT_REJECTS) == [2, 2, 3, dropped + 2],
++          "veto_tracks: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
++    check(model.counters["fit_rejects"] == dropped + 2 == 4 and model.counters["fit_drops"] == 0, "veto_tracks: rejects")
++    check(vetoes - before == 4, "veto_tracks: %d vetoes after the status" % (vetoes - before))
 +    short = [text for edge, text in model.trace if text.startswith("fit angle 1 rho %d " % short_rho)]
 +    check(len(short) == 1 and "reject" in short[0] and "span" in short[0], "veto_tracks: short shower %s" % short)
++    trimmed = [text for edge, text in model.trace if text.startswith("fit angle 4 rho %d " % trimmed_rho)]
++    check(len(trimmed) == 1 and trimmed[0].endswith("reject line2 n=0"), "veto_tracks: trimmed fit %s" % trimmed)
 +    return stim, model
 +
 +
