@@ -37,13 +37,23 @@ $(PDN_DB): $(STAMPS)/pdn.sha256
 	$(PNR_ENV) $(call run_pnr,flow/pdn.tcl,$(@D)/pdn.log)
 	test -s $@
 
+ifneq ($(REVISION),veto)
 $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/place.sha256
 	mkdir -p $(@D)
 	$(PNR_ENV) $(call run_pnr,flow/place.tcl,$(@D)/place.log)
 	test -s $(PLACE_DB) && test -s $(PLACE_DEF)
+else
+# the final revision: the netlist patch, placement of the new cells, their clock
+# trees, repair and routing of the changed nets, on the base revision's database
+$(PLACE_DB) $(PLACE_DEF) $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/eco.sha256
+	mkdir -p $(BUILD)/eco
+	$(BACKEND_ENV) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) $(BACKEND_FLAGS) -log $(BUILD)/eco/eco.log \
+	  flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	test -s $(PLACE_DB) && test -s $(ROUTE_DB)
+endif
 
 # the placed netlist, for the equivalence check
-$(PLACE_NETLIST): $(STAMPS)/place.sha256 | $(PLACE_DB)
+$(PLACE_NETLIST): $(PLACE_STAMP) | $(PLACE_DB)
 	NETLIST_DB=$(PLACE_DB) NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/netlist.log)
 
 # simulation of one bench run on the RTL
@@ -120,13 +130,15 @@ $(CTS_DB): $(STAMPS)/cts.sha256
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 	test -s $@
 
+ifneq ($(REVISION),veto)
 $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
 	mkdir -p $(@D)
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
 	test -s $(ROUTE_DB) && test -s $(ROUTE_DEF)
+endif
 
 # the routed netlist, for the own checks at sign-off
-$(ROUTE_NETLIST): $(STAMPS)/route.sha256 | $(ROUTE_DB)
+$(ROUTE_NETLIST): $(ROUTE_STAMP) | $(ROUTE_DB)
 	NETLIST_DB=$(ROUTE_DB) NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/netlist.log)
 
 # hand-off views: the views script runs once for the abstract and the
