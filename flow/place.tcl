@@ -57,6 +57,22 @@ proc nearest_member {group} {
   return [lrange $nearest 0 1]
 }
 
+# the fitter region's group, if a place lies within a macro halo of the region
+proc region_group_near {x y} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $::region_name]
+  if {$group eq "NULL"} {
+    return NULL
+  }
+  set reach [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      return $group
+    }
+  }
+  return NULL
+}
+
 # tied pins share a tie cell in groups of neighbours within the fanout limit. The macros'
 # tied inputs sit side by side on their bottom edges, so a bank needs about 30.
 proc share_ties {limit} {
@@ -95,8 +111,14 @@ proc share_ties {limit} {
   dict for {name loads} $sinks {
     foreach group [split_groups $loads $limit] {
       set shared [odb::dbInst_create $block [dict get $masters $name] "tie_$count"]
-      $shared setLocation {*}[nearest_member $group]
+      set place [nearest_member $group]
+      $shared setLocation {*}$place
       $shared setPlacementStatus PLACED
+      # pins on the hit store's edge face the fitter region, which no other cell may enter
+      set region_group [region_group_near {*}$place]
+      if {$region_group ne "NULL"} {
+        $region_group addInst $shared
+      }
       set net [odb::dbNet_create $block "tie_net_$count"]
       foreach iterm [$shared getITerms] {
         if {[$iterm isOutputSignal]} {
