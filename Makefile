@@ -59,6 +59,19 @@ ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
+
+# The final revision's layout is an ECO on the base revision's routed database,
+# one stage that writes both the placed and the routed database.
+ifeq ($(REVISION),veto)
+PLACE_STAMP := $(STAMPS)/eco.sha256
+ROUTE_STAMP := $(STAMPS)/eco.sha256
+else
+PLACE_STAMP := $(STAMPS)/place.sha256
+ROUTE_STAMP := $(STAMPS)/route.sha256
+endif
+ECO_START_DB := build/route/$(TOP).odb
+ECO_START_NETLIST := build/synth/$(TOP).v
+ECO_PATCH := $(BUILD)/eco/patch.tcl
 # the scripts of the stages up to placement; a later stage's script does not rerun them
 FLOW_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/scan_stitch.tcl
 
@@ -89,14 +102,14 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # pictures of the placed layout and its density, drawn by OpenROAD from the DEF
-$(PLACE_PICTURE): $(STAMPS)/place.sha256 flow/picture.tcl | $(PLACE_DEF)
+$(PLACE_PICTURE): $(PLACE_STAMP) flow/picture.tcl | $(PLACE_DEF)
 	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(@D)/picture.log
 
 # the fitter region's members over the placed cells, drawn by KLayout; the GUI
 # cannot highlight cells in a batch run
 REGION_PICTURE := $(BUILD)/place/$(TOP)_region.png
 
-$(REGION_PICTURE): $(STAMPS)/place.sha256 scripts/region_picture.py scripts/check_floorplan.py | $(PLACE_DEF)
+$(REGION_PICTURE): $(PLACE_STAMP) scripts/region_picture.py scripts/check_floorplan.py | $(PLACE_DEF)
 	python3 scripts/region_picture.py --settings flow/settings.tcl $(PLACE_DEF) $@
 
 picture: $(REGION_PICTURE)
@@ -264,6 +277,23 @@ clean-latency:
 all: latency-check
 
 # clock tree, routing and the final views
+# the netlist patch: the new logic in front of every register input that the
+# final revision changes or adds
+SCAN_TWIN_PAIRS := sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+
+$(STAMPS)/eco_patch.sha256: $(ECO_START_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py scripts/eco_diff.py FORCE
+	$(call stamp,$(SCAN_TWIN_PAIRS) $(REGION_UNITS))
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sha256
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --liberty $(CELL_LIB_SLOW) --old $(ECO_START_NETLIST) --new $(SYNTH_NETLIST) \
+	  $(SCAN_TWIN_PAIRS:%=--twin %) $(REGION_UNITS:%=--region-prefix %) --out $@.new | tee $(@D)/patch.log
+	mv $@.new $@
+
+$(STAMPS)/eco.sha256: $(ECO_PATCH) $(ECO_START_DB) flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,$(BACKEND_FLAGS))
+
 $(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS) $(CTS_TOOL_ARGS))
 
@@ -310,9 +340,9 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	sha256sum $(VETO_PATCHES) > $@
 
 # any target of the final revision: make veto-route, veto-bench, veto-views
-veto-%: $(VETO_SOURCES)/applied
+veto-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
 
 # the frozen outline and pins are compared with the base revision's final layout
-signoff-veto: $(VETO_SOURCES)/applied $(FINAL_DEF)
+signoff-veto: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
 	$(VETO_MAKE) signoff-base

@@ -562,13 +562,17 @@ def main():
         return None
 
     def through_buffers(net):
-        # repair may have buffered a scan connection: follow non-inverting buffers
+        # repair may have buffered a scan connection, with buffers, delay cells or inverter pairs
         nets = [net]
         for current in nets:
             for instance, pin in net_pins.get(current, []):
                 master = layout.components.get(instance, (None,))[0]
-                if instance != "PIN" and master and master.startswith("sg13g2_buf") and pin == "A":
+                if instance == "PIN" or not master or pin != "A":
+                    continue
+                if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                     nets.append(pin_net.get((instance, "X")))
+                elif master.startswith("sg13g2_inv"):
+                    nets.append(pin_net.get((instance, "Y")))
         return [current for current in nets if current]
 
     scan_flops = {name for name, (master, _) in layout.components.items() if master in SCAN_MASTERS}

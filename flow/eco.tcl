@@ -1,0 +1,640 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_backend.tcl]
+
+set_thread_count $backend_threads
+define_corners slow fast
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+# the start is the base revision's routed database; the patch comes from the two netlists
+set start_db $::env(ECO_START_DB)
+set patch_file $::env(ECO_PATCH)
+read_db $start_db
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_max_transition $clock_slew -clock_path [all_clocks]
+source $rc_script
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set group [$block findGroup $region_name]
+
+set start_cells [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+
+# netlist patch
+set ::eco_new {}
+set ::eco_new_names {}
+set ::eco_registers {}
+set ::eco_touched [dict create]
+set ::eco_peers [dict create]
+set ::eco_peer_groups [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_iterm {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "patch names $inst_name, which the layout lacks"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+# a net of the patch: a new net, the net on a pin of the layout, or a port's net
+proc eco_resolve {kind args} {
+  switch $kind {
+    net {
+      return [eco_net [lindex $args 0]]
+    }
+    pin {
+      lassign $args inst_name pin
+      set iterm [eco_iterm $inst_name $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [eco_net "eco_pin_[llength $::eco_new]_${pin}_[dict size $::eco_touched]"]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      return [[[ord::get_db_block] findBTerm [lindex $args 0]] getNet]
+    }
+  }
+  error "unknown reference $kind"
+}
+
+proc eco_cell {name master region} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "cannot create $name of $master"
+  }
+  if {$region} {
+    $::group addInst $cell
+  }
+  lappend ::eco_new $cell
+  lappend ::eco_new_names $name
+}
+
+proc eco_register {name master region} {
+  eco_cell $name $master $region
+  lappend ::eco_registers [lindex $::eco_new end]
+}
+
+proc eco_output {inst_name pin net_name} {
+  set net [eco_net $net_name]
+  [eco_iterm $inst_name $pin] connect $net
+  touch $net
+}
+
+proc eco_connect {inst_name pin args} {
+  set net [eco_resolve {*}$args]
+  [eco_iterm $inst_name $pin] connect $net
+  touch $net
+}
+
+proc eco_rewire {inst_name pin args} {
+  set iterm [eco_iterm $inst_name $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [eco_resolve {*}$args]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_peer {inst_name pin group_name} {
+  dict lappend ::eco_peers $group_name [list $inst_name $pin]
+}
+
+proc eco_peer_group {group_name pin names} {
+  dict set ::eco_peer_groups $group_name [list $pin $names]
+}
+
+source $patch_file
+puts "patch: [llength $::eco_new] cells added, [llength $::eco_registers] of them registers"
+
+# logic whose outputs drive nothing any more
+proc dead {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+set removed 0
+set sequential {^(sg13g2_(s?df|dl|slgcp|lgcp)|RM_)}
+while {1} {
+  set victims {}
+  foreach inst [$block getInsts] {
+    if {![regexp $sequential [[$inst getMaster] getName]] && [dead $inst]} {
+      lappend victims $inst
+    }
+  }
+  if {![llength $victims]} {
+    break
+  }
+  foreach inst $victims {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        touch $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "dead logic: $removed cells removed"
+
+# nets left without pins
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset ::eco_touched $name
+  }
+}
+
+# first places: the mean of the placed neighbours, repeated so that chains of new cells fill in
+proc neighbour_mean {inst {fanout_limit 64}} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer isPlaced]} {
+        lassign [$peer getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# the patch's cells that the sweep left
+set ::eco_new {}
+set is_new [dict create]
+foreach name $::eco_new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend ::eco_new $inst
+    dict set is_new $name 1
+  }
+}
+set unplaced $::eco_new
+for {set round 0} {$round < 50 && [llength $unplaced]} {incr round} {
+  set waiting {}
+  foreach inst $unplaced {
+    set place [neighbour_mean $inst]
+    if {$place eq {}} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+# a cell on wide nets only takes the mean of all their pins
+foreach inst $unplaced {
+  set place [neighbour_mean $inst 1000000]
+  if {$place eq {}} {
+    error "[$inst getName] of [[$inst getMaster] getName] has no placed neighbour"
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+}
+
+# only the new cells move: the start's cells are locked while the placers run
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -incremental -density $place_density -skip_io
+detailed_placement
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+proc nearest {names x y} {
+  set best {}
+  set best_distance {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set d [distance $inst $x $y]
+    if {$best eq {} || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# a net of the start's buffer tree, height levels above a sink's net and with room for one more load
+proc tree_net {net height limit} {
+  for {set level 0} {$level < $height || [llength [$net getITerms]] > $limit} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net $level]
+}
+
+# the new registers of one source hang on a net of their own, driven from the start's tree
+proc hang {group_name members names pin kind} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign [[$block findInst [lindex $member 0]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set peer [nearest $names $x $y]
+  # a reset tree of buffers chained by timing repair is entered at its top, after the
+  # synchronizer's test mux, or its recovery paths grow by the chain's length
+  if {$kind eq "reset"} {
+    set height 1000
+  } else {
+    set height [expr {max(1, int(ceil(log([llength $members]) / log($::cluster_size))))}]
+  }
+  lassign [tree_net [[$peer findITerm $pin] getNet] $height [expr {$::cluster_size - 1}]] net level
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] eco_${kind}_root_$group_name]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  lappend ::eco_new_names [$root getName]
+  set hung [odb::dbNet_create $block eco_${kind}_$group_name]
+  if {$kind eq "clock"} {
+    $hung setSigType CLOCK
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $hung
+  touch $net
+  touch $hung
+  foreach member $members {
+    [[$block findInst [lindex $member 0]] findITerm $pin] connect $hung
+  }
+  puts "$kind $group_name: [llength $members] registers hung $level levels above [$peer getName]"
+  return [$hung getName]
+}
+
+dict for {group_name members} $::eco_peers {
+  lassign [dict get $::eco_peer_groups $group_name] pin names
+  if {$pin eq "RESET_B"} {
+    hang $group_name $members $names $pin reset
+  }
+}
+
+# scan enable from the nearest scan flop of the start
+set scan_flops {}
+foreach inst $locked {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_flops [$inst getName]
+  }
+}
+foreach inst $::eco_registers {
+  lassign [$inst getLocation] x y
+  set peer [nearest $scan_flops $x $y]
+  set net [[$peer findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $net
+  touch $net
+}
+
+# clocks: each source's new registers get a tree of their own, hung on the start's tree
+# at the height that its size needs, so that their insertion delay matches their neighbours'
+set clock_nets {}
+dict for {group_name members} $::eco_peers {
+  lassign [dict get $::eco_peer_groups $group_name] pin names
+  if {$pin eq "CLK"} {
+    lappend clock_nets [hang $group_name $members $names $pin clock]
+  }
+}
+
+# scan: the new registers are split among the core chains by place and each part is put
+# in front of the chain's register nearest to it
+proc scan_next {net} {
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "SCD"} {
+        lappend found $inst
+      } elseif {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$name eq "A" && [regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
+        # repair puts inverter pairs on flop outputs
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set flop [lindex $next 0]
+    lappend members [$flop getName]
+    set net [[$flop findITerm Q] getNet]
+  }
+  lappend chains $members
+}
+puts "chains before the patch: [lmap members $chains {llength $members}]"
+
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain != $link_chain} {
+    lappend core_chains $chain
+  }
+}
+set by_place [lsort -command {apply {{a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+}}} $::eco_registers]
+set parts [llength $core_chains]
+set total [llength $by_place]
+set lengths {}
+foreach chain $core_chains {
+  lappend lengths [list $chain [llength [lindex $chains $chain]]]
+}
+# the shortest chains take the larger parts, so the core chains stay within one flop
+set order [lmap item [lsort -integer -index 1 $lengths] {lindex $item 0}]
+set start 0
+set used {}
+for {set part 0} {$part < $parts} {incr part} {
+  set size [expr {($total + $parts - 1 - $part) / $parts}]
+  set flops [lrange $by_place $start [expr {$start + $size - 1}]]
+  incr start $size
+  if {![llength $flops]} {
+    continue
+  }
+  set chain [lindex $order $part]
+  if {![llength [lindex $chains $chain]]} {
+    error "scan chain $chain was not traced"
+  }
+  lassign [[lindex $flops 0] getLocation] x y
+  set next [nearest [lindex $chains $chain] $x $y]
+  set scan_in [[$next findITerm SCD] getNet]
+  # nearest neighbour from the chain's register back along the new ones
+  set path {}
+  set left $flops
+  set here $next
+  while {[llength $left]} {
+    lassign [$here getLocation] hx hy
+    set best [lindex $left 0]
+    foreach flop $left {
+      if {[distance $flop $hx $hy] < [distance $best $hx $hy]} {
+        set best $flop
+      }
+    }
+    set path [linsert $path 0 $best]
+    set left [lsearch -all -inline -not -exact $left $best]
+    set here $best
+  }
+  [[lindex $path 0] findITerm SCD] connect $scan_in
+  touch $scan_in
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    set net [[[lindex $path [expr {$index - 1}]] findITerm Q] getNet]
+    [[lindex $path $index] findITerm SCD] connect $net
+    touch $net
+  }
+  set net [[[lindex $path end] findITerm Q] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $net
+  touch $net
+  puts "chain $chain: [llength $path] new registers in front of [$next getName]"
+}
+
+global_connect
+detailed_placement
+
+# the new registers' trees, with the start's trees left as they are
+set_max_transition $clock_slew -clock_path [all_clocks]
+clock_tree_synthesis \
+  -clk_nets $clock_nets \
+  -buf_list $clock_buffers \
+  -root_buf $root_buffer \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# repair, with the new cells and their nets free to change
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13*"] \
+  -filter "name == A_CLK || name == B_CLK"]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+# the start's cells and the nets that the patch left alone are held: repair works on
+# the patch alone, with placement estimates that would otherwise buffer wires that
+# the start's routing has already shown to be good
+set held {}
+foreach inst $locked {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+detailed_placement
+check_placement
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# placed view of the patch, for the checks that run before routing
+file mkdir $build_dir/place $build_dir/route
+report_wns
+report_tns
+report_worst_slack -min
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
+
+# every net whose pins changed is routed again; the rest keeps its wires
+set added [expr {[llength [$block getInsts]] - $start_cells}]
+set rerouted 0
+foreach name $::eco_new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets rerouted: $rerouted of [dict size $::eco_touched] touched; cells removed $removed"
+global_route -end_incremental -congestion_report_file $build_dir/route/congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# repair again on the global routes of the patch, the start's nets held as before
+foreach net [$block getNets] {
+  if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"
+      && [$net getWire] ne "NULL"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+detailed_route \
+  -output_drc $build_dir/route/drc.rpt \
+  -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+  -top_routing_layer [lindex [split $route_signal_layers -] 1] \
+  -or_seed $route_seed \
+  -verbose 1
+check_antennas
+
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+check_placement
+
+write_db $build_dir/route/$design.odb
+write_def $build_dir/route/$design.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route/$design.spef
+read_spef $build_dir/route/$design.spef
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/route/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/route/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route/electrical.rpt
