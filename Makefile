@@ -282,13 +282,17 @@ all: latency-check
 SCAN_TWIN_PAIRS := sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
   sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
 
+# units whose RTL the final revision leaves unchanged
+ECO_TRUSTED_UNITS := g_lane[ u_broadcast.
+
 $(STAMPS)/eco_patch.sha256: $(ECO_START_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py scripts/eco_diff.py FORCE
-	$(call stamp,$(SCAN_TWIN_PAIRS) $(REGION_UNITS))
+	$(call stamp,$(SCAN_TWIN_PAIRS) $(REGION_UNITS) $(ECO_TRUSTED_UNITS))
 
 $(ECO_PATCH): $(STAMPS)/eco_patch.sha256
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --liberty $(CELL_LIB_SLOW) --old $(ECO_START_NETLIST) --new $(SYNTH_NETLIST) \
-	  $(SCAN_TWIN_PAIRS:%=--twin %) $(REGION_UNITS:%=--region-prefix %) --out $@.new | tee $(@D)/patch.log
+	  $(SCAN_TWIN_PAIRS:%=--twin %) $(REGION_UNITS:%=--region-prefix %) $(ECO_TRUSTED_UNITS:%=--trusted-unit '%') \
+	  --out $@.new | tee $(@D)/patch.log
 	mv $@.new $@
 
 $(STAMPS)/eco.sha256: $(ECO_PATCH) $(ECO_START_DB) flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
@@ -339,9 +343,17 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	cd $(VETO_SOURCES) && for generator in $(VETO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
 	sha256sum $(VETO_PATCHES) > $@
 
-# any target of the final revision: make veto-route, veto-bench, veto-views
+# any target of the final revision: make veto-route, veto-bench, veto-views; the
+# layout is an ECO on the base revision's, which is built first
 veto-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
+
+# targets of the final revision that need no layout
+.PHONY: veto-bench veto-sim veto-synth
+veto-bench veto-sim veto-synth: $(VETO_SOURCES)/applied
+	$(VETO_MAKE) $(@:veto-%=%)
+
+CI_STEPS += veto-bench
 
 # the frozen outline and pins are compared with the base revision's final layout
 signoff-veto: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST) $(FINAL_DEF)

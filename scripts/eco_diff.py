@@ -153,6 +153,145 @@ def evaluate(netlist, net, leaves, memo, mask):
     return value
 
 
+def liberty_to_smt(expression, names):
+    """An SMT-LIB term for a Liberty function; names maps each pin to its term."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()01]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = either()
+            take()
+            return term
+        if token == "0":
+            return "false"
+        if token == "1":
+            return "true"
+        return names[token]
+
+    def both():
+        term = primary()
+        while peek() == "*":
+            take()
+            term = f"(and {term} {primary()})"
+        return term
+
+    def differ():
+        term = both()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {both()})"
+        return term
+
+    def either():
+        term = differ()
+        while peek() == "+":
+            take()
+            term = f"(or {term} {differ()})"
+        return term
+
+    return either()
+
+
+def cone_leaves(netlist, net):
+    """The leaf names under a net: registers with their pins, macro outputs and ports."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        current = netlist.assigns.get(current, current)
+        if current in seen:
+            continue
+        seen.add(current)
+        leaf = netlist.leaf_name(current)
+        if leaf is not None:
+            found.add(leaf)
+            continue
+        name, pin = netlist.driver[current]
+        for input_pin, input_net in netlist.cells[name][1].items():
+            if input_pin not in netlist.outputs.get(netlist.cells[name][0], ()):
+                stack.append(input_net)
+    return found
+
+
+def prove(old, new, ends, old_ends, new_ends, solver="z3", resource_limit=2000000):
+    """The endpoints, of those given, whose two cones a solver finds unequal."""
+    import subprocess
+
+    # a check that runs out of time counts as a difference, which only copies a cone more
+    # the solver's work is bounded by a resource count, not by time, so that its
+    # answers do not change with the machine's load
+    lines = ["(set-option :produce-models false)", f"(set-option :rlimit {resource_limit})"]
+    defined = {}
+    leaves = {}
+
+    def term(netlist, tag, net):
+        net = netlist.assigns.get(net, net)
+        key = (tag, net)
+        if key in defined:
+            return defined[key]
+        leaf = netlist.leaf_name(net)
+        if leaf is not None:
+            if leaf == "const0":
+                return "false"
+            if leaf == "const1":
+                return "true"
+            if leaf not in leaves:
+                leaves[leaf] = f"l{len(leaves)}"
+                lines.append(f"(declare-const {leaves[leaf]} Bool)")
+            defined[key] = leaves[leaf]
+            return leaves[leaf]
+        # iterative walk, so deep cones need no deep recursion
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in defined:
+                stack.pop()
+                continue
+            leaf = netlist.leaf_name(current)
+            if leaf is not None:
+                term(netlist, tag, current)
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.cells[name]
+            expression = netlist.functions[master][pin]
+            inputs = [netlist.assigns.get(pins[token], pins[token]) for token in set(re.findall(r"[A-Za-z_]\w*", expression))]
+            waiting = [net_in for net_in in inputs if (tag, net_in) not in defined and netlist.leaf_name(net_in) is None]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            names = {token: term(netlist, tag, pins[token]) for token in set(re.findall(r"[A-Za-z_]\w*", expression))}
+            symbol = f"g{tag}{len(defined)}"
+            lines.append(f"(define-fun {symbol} () Bool {liberty_to_smt(expression, names)})")
+            defined[(tag, current)] = symbol
+            stack.pop()
+        return defined[key]
+
+    pairs = []
+    for end in ends:
+        pairs.append((end, term(old, "a", old_ends[end]), term(new, "b", new_ends[end])))
+    for end, left, right in pairs:
+        lines.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        sys.exit(f"the solver answered {len(answers)} of {len(pairs)} checks: {result.stdout[-300:]} {result.stderr[-300:]}")
+    return [end for (end, _, _), answer in zip(pairs, answers) if answer != "unsat"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--liberty", required=True)

@@ -16,7 +16,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_diff import Netlist, SEQUENTIAL, evaluate, read_liberty, register_key  # noqa: E402
+from eco_diff import Netlist, SEQUENTIAL, cone_leaves, evaluate, prove, read_liberty, register_key  # noqa: E402
 
 import random
 
@@ -114,6 +114,9 @@ def main():
     parser.add_argument("--region-prefix", action="append", default=[])
     parser.add_argument("--bits", type=int, default=1024)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trusted-unit", action="append", default=[],
+                        help="prefix of a unit whose RTL the patch leaves unchanged")
+    parser.add_argument("--solver", default="z3", help="an SMT-LIB solver that reads from its input")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -130,6 +133,23 @@ def main():
     old_ends, new_ends = old.endpoints(), new.endpoints()
     changed = [end for end in sorted(set(old_ends) & set(new_ends))
                if evaluate(old, old_ends[end], leaves, old_memo, mask) != evaluate(new, new_ends[end], leaves, new_memo, mask)]
+    # random values miss a difference that needs many leaves at once, so every
+    # endpoint that they found equal is proved equal or shown to differ by a solver
+    # An endpoint of a unit whose RTL the patch leaves alone, all of whose leaves lie in
+    # such units too, keeps the random result: its function is that RTL's over the same
+    # registers, and a solver times out on its multipliers. The equivalence check of the
+    # patched layout against the new RTL covers it.
+    def trusted(end):
+        if not any(end.startswith(prefix) for prefix in args.trusted_unit):
+            return False
+        return all(leaf.startswith("port:") or any(leaf.startswith(prefix) for prefix in args.trusted_unit)
+                   for leaf in cone_leaves(new, new_ends[end]))
+
+    alike = [end for end in sorted(set(old_ends) & set(new_ends)) if end not in set(changed) and not trusted(end)]
+    missed = prove(old, new, alike, old_ends, new_ends, args.solver)
+    print(f"{len(changed)} register inputs differ on random values; of {len(alike)} others in changed units, "
+          f"the solver shows {len(missed)} unequal or undecided in its time and proves the rest equal")
+    changed = sorted(set(changed) | set(missed))
     removed_registers = sorted(set(old.registers) - set(new.registers))
     added_registers = sorted(set(new.registers) - set(old.registers))
     bad = [end for end in changed if end.startswith("port:") or end.rsplit("/", 1)[1] in SPECIAL_PINS]

@@ -7,12 +7,13 @@ synth = "build/veto/synth/alewife_cmt.v"
 def = "build/veto/final/alewife_cmt.def"
 gds = "build/veto/final/alewife_cmt.gds"
 
-# The final revision is placed and routed again on the base revision's floorplan and
-# grid, so only the outline and the pins are held to the base layout.
+# The final revision is an ECO on the base revision's routed database: the start's
+# cells keep their places and wires, the logic that the veto replaces is removed
+# and the new logic is placed into the fitter region's whitespace.
 [frozen]
 start = "build/final/alewife_cmt.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "The shower veto changes the ingress, the queue and the fitter, and synthesis of the patched RTL renames and remaps most gates, so the netlist, placement and clock tree are built again from the base revision's floorplan; the outline, the pin shapes and the pin order stay those of the base revision."
+reason = "The veto replaces the fan-in of 636 register inputs and adds 718 registers, so the patch removes about 3,700 cells of the start and adds about 7,500 with their repair buffers and clock trees; the netlist, the placement and the clock tree therefore change by design. Outline, pin shapes and pin order are those of the base revision."
 
 [[mode]]
 name = "func"
