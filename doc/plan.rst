@@ -539,8 +539,8 @@ below it. The lead also adds to the read paths, which start at the macros'
 clock pins, and takes from the setup of the macro inputs, whose paths start
 at registers next to the macros and have several nanoseconds to spare. The
 tree pads a branch toward 0.5 ns where its length allows. The two southern
-pairs reach about 0.54 ns; the hit store and the northwest pair, on
-branches of about 2 mm, reach 0.43 and 0.40 ns (run 007). link_clk has
+pairs reach 0.53 and 0.52 ns, and the hit store and the northwest pair, on
+branches of about 2 mm, 0.49 and 0.47 ns (run 007). link_clk has
 its own small tree at the output link.
 
 The design is one flat level, so its own timing is the flat timing.
