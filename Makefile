@@ -127,7 +127,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of both revisions, one after the other
+# the whole sign-off of both revisions, one after the other; SIGNOFF_FLAGS adds
+# the command's options, such as --release or --record
+SIGNOFF_FLAGS :=
 signoff: signoff-base signoff-veto
 
 # the sign-off of the revision that BUILD and CONFIG name, and the own scripts on
@@ -137,7 +139,7 @@ signoff-base: all final views-$(REVISION) $(ROUTE_NETLIST)
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FINAL_DEF) --gds $(FINAL_GDS) --top $(TOP) \
 	  | tee $(BUILD)/final/floorplan_check.txt
-	signoff run $(CONFIG) --out $(BUILD)/signoff
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/sim \
@@ -357,4 +359,4 @@ CI_STEPS += veto-bench
 
 # the frozen outline and pins are compared with the base revision's final layout
 signoff-veto: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
-	$(VETO_MAKE) signoff-base
+	$(VETO_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
