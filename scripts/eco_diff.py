@@ -145,7 +145,7 @@ def evaluate(netlist, net, leaves, memo, mask):
     if expression is None:
         sys.exit(f"{master}/{pin} has no function")
     values = {}
-    for token in set(re.findall(r"[A-Za-z_]\w*", expression)):
+    for token in sorted(set(re.findall(r"[A-Za-z_]\w*", expression))):
         values[token] = evaluate(netlist, pins[token], leaves, memo, mask)
     python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     value = eval(python, {"__builtins__": {}}, values) & mask
@@ -268,12 +268,12 @@ def prove(old, new, ends, old_ends, new_ends, solver="z3", resource_limit=200000
             name, pin = netlist.driver[current]
             master, pins = netlist.cells[name]
             expression = netlist.functions[master][pin]
-            inputs = [netlist.assigns.get(pins[token], pins[token]) for token in set(re.findall(r"[A-Za-z_]\w*", expression))]
+            inputs = [netlist.assigns.get(pins[token], pins[token]) for token in sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))]
             waiting = [net_in for net_in in inputs if (tag, net_in) not in defined and netlist.leaf_name(net_in) is None]
             if waiting:
                 stack.extend(waiting)
                 continue
-            names = {token: term(netlist, tag, pins[token]) for token in set(re.findall(r"[A-Za-z_]\w*", expression))}
+            names = {token: term(netlist, tag, pins[token]) for token in sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))}
             symbol = f"g{tag}{len(defined)}"
             lines.append(f"(define-fun {symbol} () Bool {liberty_to_smt(expression, names)})")
             defined[(tag, current)] = symbol
