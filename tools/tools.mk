@@ -37,14 +37,15 @@ $(PDN_DB): $(STAMPS)/pdn.sha256
 	$(PNR_ENV) $(call run_pnr,flow/pdn.tcl,$(@D)/pdn.log)
 	test -s $@
 
-ifneq ($(REVISION),veto)
+ifneq ($(LAYOUT),eco)
 $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/place.sha256
 	mkdir -p $(@D)
 	$(PNR_ENV) $(call run_pnr,flow/place.tcl,$(@D)/place.log)
 	test -s $(PLACE_DB) && test -s $(PLACE_DEF)
 else
-# the final revision: the netlist patch, placement of the new cells, their clock
-# trees, repair and routing of the changed nets, on the base revision's database
+# the final revision as an ECO: the netlist patch, placement of the new cells,
+# their clock trees, repair and routing of the changed nets, on the base
+# revision's database
 $(PLACE_DB) $(PLACE_DEF) $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/eco.sha256
 	mkdir -p $(BUILD)/eco
 	$(BACKEND_ENV) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) $(BACKEND_FLAGS) -log $(BUILD)/eco/eco.log \
@@ -130,7 +131,7 @@ $(CTS_DB): $(STAMPS)/cts.sha256
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 	test -s $@
 
-ifneq ($(REVISION),veto)
+ifneq ($(LAYOUT),eco)
 $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
 	mkdir -p $(@D)
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
