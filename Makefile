@@ -60,9 +60,11 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
 
-# The final revision's layout is an ECO on the base revision's routed database,
-# one stage that writes both the placed and the routed database.
-ifeq ($(REVISION),veto)
+# LAYOUT=eco makes the final revision's layout an ECO on the base revision's
+# routed database, one stage that writes both the placed and the routed
+# database; by default it is placed and routed on the base floorplan.
+LAYOUT := full
+ifeq ($(LAYOUT),eco)
 PLACE_STAMP := $(STAMPS)/eco.sha256
 ROUTE_STAMP := $(STAMPS)/eco.sha256
 else
@@ -345,10 +347,17 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	cd $(VETO_SOURCES) && for generator in $(VETO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
 	sha256sum $(VETO_PATCHES) > $@
 
-# any target of the final revision: make veto-route, veto-bench, veto-views; the
-# layout is an ECO on the base revision's, which is built first
+# any target of the final revision: make veto-route, veto-bench, veto-views
 veto-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
+
+# the final revision's layout as an ECO on the base revision's database, in a
+# build folder of its own: make eco-route, eco-floorplan-check
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=build/veto_eco DESIGN_JSON=design_veto.json \
+  CONFIG=signoff/$(TOP)_veto.toml REVISION=veto LAYOUT=eco
+
+eco-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
+	$(ECO_MAKE) $*
 
 # targets of the final revision that need no layout
 .PHONY: veto-bench veto-sim veto-synth

@@ -7,13 +7,12 @@ synth = "build/veto/synth/alewife_cmt.v"
 def = "build/veto/final/alewife_cmt.def"
 gds = "build/veto/final/alewife_cmt.gds"
 
-# The final revision is an ECO on the base revision's routed database: the start's
-# cells keep their places and wires, the logic that the veto replaces is removed
-# and the new logic is placed into the fitter region's whitespace.
+# The final revision is placed and routed again on the base revision's floorplan
+# and grid, with the fitter region's whitespace taking the veto.
 [frozen]
 start = "build/final/alewife_cmt.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "The veto replaces the fan-in of 636 register inputs and adds 718 registers, so the patch removes about 3,700 cells of the start and adds about 7,500 with their repair buffers and clock trees; the netlist, the placement and the clock tree therefore change by design. Outline, pin shapes and pin order are those of the base revision."
+reason = "The veto changes the ingress, the queue and the fitter, and synthesis of the patched RTL renames and remaps most gates, so the final revision is placed and routed again from the base revision's floorplan, macros and grid. Netlist, placement and clock tree therefore differ by design; outline, pin shapes and pin order are those of the base revision. The ECO on the base revision's routed database (make eco-route) is the alternative; it is not signed off."
 
 [[mode]]
 name = "func"
