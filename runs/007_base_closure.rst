@@ -146,8 +146,8 @@ Results
      - 28 of 30, 18 of 20
      - 28 of 30, 19 of 20
 
-DRC (main rules) and LVS are clean, antenna 0, clock skew 0.063 ns at the
-registers, clock-pin slew at most 91 ps, coverage 99.2% of lines and 96.7% of
+DRC (main rules) and LVS are clean, antenna 0, clock skew 0.189 ns, port
+skew 0.063 ns, clock-pin slew at most 91 ps, 52,255 placed cells, coverage 99.2% of lines and 96.7% of
 branches. ``runs/signoff.csv`` holds the recorded figures.
 
 Mutants

@@ -88,8 +88,19 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 52,030
      - 952,509
+   * - 007 base revision on the region floorplan
+     - c05f0f6
+     - sign-off: SIGNOFF PASS
+     - +1.795 / met
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 52,255
+     - 958,613
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
-``006_first_signoff.rst``. ``signoff.csv`` is written by the sign-off
-command's ``--record`` from run 006.
+``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
+``009_release.rst``. ``signoff.csv`` is written by the sign-off command's
+``--record``.
