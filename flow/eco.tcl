@@ -512,10 +512,14 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# the margins stand in for the routes that placement estimates do not see
+set eco_slew_margin 20
+set eco_cap_margin 30
+set eco_hold_margin 0.15
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent
 detailed_placement
 check_placement
 foreach inst $held {
@@ -560,44 +564,6 @@ foreach name [dict keys $::eco_touched] {
 }
 puts "nets rerouted: $rerouted of [dict size $::eco_touched] touched; cells removed $removed"
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion.rpt
-estimate_parasitics -global_routing
-report_wns
-report_tns
-report_worst_slack -min
-
-# repair again on the global routes of the patch, the start's nets held as before
-foreach net [$block getNets] {
-  if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"
-      && [$net getWire] ne "NULL"} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 estimate_parasitics -global_routing
 report_wns
 report_tns
