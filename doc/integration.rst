@@ -94,7 +94,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other, and every crossing between
 them is inside the block. The mean clock arrival at the registers in the
-sign-off of the base revision (run 006) is given below. The timing models
+sign-off of the base revision (run 007, reproduced in the release run 009)
+is given below. The timing models
 carry it as the block's insertion delay, and the chip's clock tree must
 allow for it.
 
@@ -106,13 +107,13 @@ allow for it.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``core_clk``
-     - 1.751 ns
-     - 1.125 ns
-     - 0.763 ns
+     - 1.983 ns
+     - 1.279 ns
+     - 0.871 ns
    * - ``link_clk``
-     - 0.874 ns
-     - 0.581 ns
-     - 0.414 ns
+     - 0.958 ns
+     - 0.650 ns
+     - 0.471 ns
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
 time. Each is released through a two-stage synchronizer in its own domain,
@@ -256,8 +257,8 @@ stop at its horizontal inner edge.
 
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
 between the block and the chip. In the sign-off of the base revision (run
-006) the block's own drop, with ideal supplies at its TopMetal1 pins and
-80.8 mW on the workload run, is given below together with the share left to
+007) the block's own drop, with ideal supplies at its TopMetal1 pins and
+82.0 mW on the workload run, is given below together with the share left to
 the chip's grid and package.
 
 .. list-table::
@@ -267,11 +268,11 @@ the chip's grid and package.
      - Block's own drop
      - Left to the chip
    * - ``VDD``
-     - 1.04 mV (0.087%)
-     - 34.96 mV (2.913%)
+     - 1.27 mV (0.106%)
+     - 34.73 mV (2.894%)
    * - ``VSS``
-     - 1.01 mV (0.084%)
-     - 34.99 mV (2.916%)
+     - 1.06 mV (0.088%)
+     - 34.94 mV (2.912%)
 
 The plan's worst-case estimate is about 131 mW, with every bank reading and
 writing in each cycle, so the chip should size its grid for that figure
@@ -291,14 +292,10 @@ vertical edge.
 Note that the GDS boundary layer (``prBoundary``) of the block covers its
 whole bounding box, the notch included. The L is given by the LEF only.
 
-Note also that the final GDS of run 006 reaches past its L. A Metal5 wire
-along the horizontal inner edge between x = 1317.60 and 1334.55 um lies
-0.10 um past it, with its Via4 and a Metal4 landing 0.145 um past it near x
-= 1334.4 um, because that floorplan blocked routing only from 0.48 um inside
-the notch. The floorplan now blocks every routing and cut layer from the
-inner edges themselves, and the floorplan check of the final layout at
-sign-off fails on any shape past the L. A layout that has not passed that
-check must not be abutted.
+The floorplan blocks every routing and cut layer from the inner edges
+themselves, and the floorplan check of each final layout reads every shape of
+its GDS and fails on any that reaches past the L. Both released layouts (run
+009) have none; a layout that has not passed that check must not be abutted.
 
 Metal fill and density
 ----------------------
