@@ -299,7 +299,9 @@ def main():
                 f" {macro_area:.0f} um2 of macros, {l_area:.0f} um2 of core)")
 
     # notch
-    faults = [f"instance {name}" for name, box in boxes.items() if overlaps(box, notch_core)]
+    # a cell may end exactly where its row ends, which sums of microns miss by a rounding
+    inside = (notch_core[0] + epsilon, notch_core[1] + epsilon, notch_core[2], notch_core[3])
+    faults = [f"instance {name}" for name, box in boxes.items() if overlaps(box, inside)]
     faults += [f"row at y {y}" for x1, y, x2 in layout.rows
                if overlaps((x1, y, x2, y + settings["row_height"]), notch_core)]
     faults += [f"pin {name} on {layer}" for name, (_, shapes) in layout.pins.items()
