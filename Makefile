@@ -57,6 +57,18 @@ ROUTE_DB := $(BUILD)/route/$(TOP).odb
 ROUTE_DEF := $(BUILD)/route/$(TOP).def
 ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
+
+# the layout that the final DEF, GDS and views come from: the final revision's
+# routed database passes the fix stage first
+ifeq ($(REVISION),veto)
+LAST_STAGE := fix
+else
+LAST_STAGE := route
+endif
+LAST_DB := $(BUILD)/$(LAST_STAGE)/$(TOP).odb
+LAST_DEF := $(BUILD)/$(LAST_STAGE)/$(TOP).def
+LAST_NETLIST := $(BUILD)/$(LAST_STAGE)/$(TOP).v
+export LAST_STAGE
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
 
@@ -85,6 +97,7 @@ STREAM_GDS := $(STREAM_PLATFORM)/gds/sg13g2_stdcell.gds \
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(STREAM_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 include tools/tools.mk
+include tools/fix.mk
 
 .PHONY: all synth floorplan place cts route final picture sim bench early equiv floorplan-check ci signoff signoff-base clean FORCE
 
@@ -136,8 +149,8 @@ signoff: signoff-base signoff-veto
 
 # the sign-off of the revision that BUILD and CONFIG name, and the own scripts on
 # its routed netlist and final layout
-signoff-base: all final views-$(REVISION) $(ROUTE_NETLIST)
-	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(ROUTE_NETLIST) RESET_NETLIST=$(ROUTE_NETLIST)
+signoff-base: all final views-$(REVISION) $(LAST_NETLIST)
+	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(LAST_NETLIST) RESET_NETLIST=$(LAST_NETLIST)
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FINAL_DEF) --gds $(FINAL_GDS) --top $(TOP) \
 	  | tee $(BUILD)/final/floorplan_check.txt
@@ -308,13 +321,13 @@ $(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) t
 $(STAMPS)/route.sha256: $(CTS_DB) flow/route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS))
 
-$(STAMPS)/final.sha256: $(ROUTE_DEF) scripts/merge_gds.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
+$(STAMPS)/final.sha256: $(LAST_DEF) scripts/merge_gds.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
 	$(call stamp)
 
 # the final DEF is the routed one; the GDS is that DEF with the kit's cell and macro layouts
 $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha256
 	mkdir -p $(@D)
-	cp $(ROUTE_DEF) $(FINAL_DEF)
+	cp $(LAST_DEF) $(FINAL_DEF)
 	python3 scripts/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --map $(STREAM_PLATFORM)/sg13g2.map \
 	  $(STREAM_LEFS:%=--lef %) $(STREAM_GDS:%=--gds %) --out $(FINAL_GDS) > $(@D)/merge.log 2>&1 \
 	  || { tail -20 $(@D)/merge.log; exit 1; }

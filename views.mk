@@ -28,7 +28,7 @@ views-$(1): $(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP).gds \
     $(VIEW_CORNERS:%=$(2)/views/work/$(mode)_%.sdc_check) \
     $(VIEW_CORNERS:%=$(2)/views/work/$(mode)_%.budgets))
 
-$(2)/stamps/views.sha256: $(2)/route/$(TOP).odb $(2)/final/$(TOP).def $(2)/final/$(TOP).gds \
+$(2)/stamps/views.sha256: $(LAST_DB) $(2)/final/$(TOP).def $(2)/final/$(TOP).gds \
   flow/views.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) scripts/lef_overlap.py scripts/view_sdc.py \
   scripts/check_view_sdc.tcl $(TECH_LEF) views.mk tools/tools.mk FORCE
 	$$(call stamp,$(VIEW_FLAGS) $(VIEW_CORNERS) $(VIEW_MODES) $(VIEW_SLACK_TOLERANCE))

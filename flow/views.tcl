@@ -6,6 +6,8 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$buil
 set work_dir $views_dir/work
 file mkdir $work_dir
 set step $::env(VIEW_STEP)
+# the last layout stage: route, or fix for the final revision
+set layout_stage [expr {[info exists ::env(LAST_STAGE)] ? $::env(LAST_STAGE) : "route"}]
 foreach lef $lefs {
   read_lef $lef
 }
@@ -15,7 +17,7 @@ if {$step eq "abstract"} {
   foreach lib $slow_libs {
     read_liberty $lib
   }
-  read_db $build_dir/route/$design.odb
+  read_db $build_dir/$layout_stage/$design.odb
   write_abstract_lef $work_dir/${design}_abstract.lef
   write_verilog -remove_cells $fill_cells $views_dir/$design.v
   exit
@@ -32,7 +34,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach master [list $bank_master $store_master] {
   read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
-read_db $build_dir/route/$design.odb
+read_db $build_dir/$layout_stage/$design.odb
 
 # parasitics of the routed wires
 set spef $views_dir/${design}_$corner.spef

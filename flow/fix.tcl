@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_backend.tcl]
+
+set_thread_count $backend_threads
+define_corners slow fast
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/route/$design.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_max_transition $clock_slew -clock_path [all_clocks]
+source $rc_script
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_spef $build_dir/route/$design.spef
+
+set block [ord::get_db_block]
+
+# The router's extraction reads the long wires along the hit store's edge
+# lighter than sign-off does, which measured 0.65 ns at pins whose limit is
+# 0.595 ns. The nets into macro inputs are held to a tighter slew here, and
+# repair may change those nets alone; the start's cells do not move.
+set fix_max_slew 0.45
+set_max_transition $fix_max_slew [current_design]
+set held {}
+set free 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set into_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock] && [$iterm isInputSignal]} {
+      set into_macro 1
+      break
+    }
+  }
+  if {$into_macro} {
+    incr free
+  } else {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "fix: $free nets into macro inputs may change"
+
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set start_cells [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/fix/congestion.rpt
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "fix: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+detailed_route \
+  -output_drc $build_dir/fix/drc.rpt \
+  -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+  -top_routing_layer [lindex [split $route_signal_layers -] 1] \
+  -or_seed $route_seed \
+  -verbose 1
+check_antennas
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build_dir/fix/$design.odb
+write_def $build_dir/fix/$design.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/fix/$design.spef
+read_spef $build_dir/fix/$design.spef
+report_wns
+report_tns
+report_worst_slack -min
+report_tns -min
