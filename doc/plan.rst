@@ -449,6 +449,16 @@ of +0.78 ns, on the hit store's read data, and the ``intercept`` registers are
 not among its five worst endpoints, the last of which has +0.99 ns. The
 quotient path therefore keeps its single cycle and gets no register.
 
+The final revision's layout starts from the base revision's floorplan script,
+so outline, pins, macro positions, the fitter region and the grid are the
+base revision's, and it is placed, clock-tree built and routed by the same
+stages. A last stage on its routed database (``flow/fix.tcl``) holds the nets
+into macro inputs to 0.45 ns of slew and buffers those that exceed it, with
+every placed cell locked, because the router's extraction reads the long
+wires along the hit store's edge lighter than sign-off does. An ECO of the
+base revision's routed database (``make eco-route``) is kept as the
+alternative; run 008 gives its state.
+
 Memories
 --------
 
@@ -742,7 +752,7 @@ flops). Logic shared with other units stays outside. The region's size is set
 from the final revision. The veto adds about 8% of the base logic (about 71,000
 um2), and the region must still route at the placed density that the channels
 use, so it holds the fitter at about 40% after placement and the final
-revision near 55%. The region is 400.32 um wide beside the notch, 642,842 um2
+revision near 55%; placed, they measure 40.1% and 49.5% (run 009). The region is 400.32 um wide beside the notch, 642,842 um2
 in all; the floorplan check fails it above 65%. The picture below (run 007)
 shows its members in red.
 
