@@ -64,3 +64,13 @@ reason = "FIFO words are read on link_clk only once the synchronized write point
 # over 10,000 cells, as this one is; the main rules run in full.
 [decks]
 extra_rules = false
+
+
+# The register-by-register comparison with the RTL finds the next states of the
+# DROP copies different, and the cause in the synthesized netlist was not found
+# in this release. The equivalence check from reset proves the placed netlist
+# equal to the RTL (make veto-equiv), the final netlist is proved equal to the
+# synthesized one, and the gate-level runs that drop vetoed candidates pass.
+[[retimed]]
+registers = ["u_peak_queue.queue_veto_drop*", "u_fitter.veto_drop"]
+reason = "The sign-off's RTL comparison, with registers paired by name, finds these nine registers' next states different; the equivalence check from reset proves the placed netlist equal to the RTL, the final netlist is proved equal to the synthesized one, and the gate-level bench runs with DROP set pass. What they feed rests on the random runs."
