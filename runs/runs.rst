@@ -98,6 +98,36 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 52,255
      - 958,613
+   * - 008 final revision as an ECO (second attempt)
+     - 769fa81
+     - sign-off checks: parasitics and electrical fail
+     - +1.242 / met
+     - 0
+     - +0.048
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 009 base revision, clean checkout, release
+     - e8ccb93
+     - sign-off: SIGNOFF PASS (release)
+     - +1.795 / met
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 52,255
+     - 958,613
+   * - 009 final revision, clean checkout
+     - 56a30c6
+     - sign-off: SIGNOFF PASS
+     - +1.793 / met
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 56,259
+     - 1,031,363
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
