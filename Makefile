@@ -72,9 +72,10 @@ export LAST_STAGE
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
 
-# LAYOUT=eco makes the final revision's layout an ECO on the base revision's
-# routed database, one stage that writes both the placed and the routed
-# database; by default it is placed and routed on the base floorplan.
+# LAYOUT=eco makes a layout an ECO on the base revision's routed database, one
+# stage that writes both the placed and the routed database; the final
+# revision is built so (VETO_LAYOUT). LAYOUT=full places and routes from the
+# floorplan.
 LAYOUT := full
 ifeq ($(LAYOUT),eco)
 PLACE_STAMP := $(STAMPS)/eco.sha256
@@ -341,7 +342,11 @@ VETO_BUILD := build/veto
 VETO_SOURCES := $(VETO_BUILD)/src
 VETO_PATCHES := $(sort $(wildcard eco/*.patch))
 VETO_COPIED := rtl tb model tests
-VETO_MAKE = $(MAKE) --no-print-directory BUILD=$(VETO_BUILD) DESIGN_JSON=design_veto.json CONFIG=signoff/$(TOP)_veto.toml REVISION=veto
+# the final revision's layout: the ECO on the base revision's routed database;
+# VETO_LAYOUT=full places and routes it again on the base floorplan instead
+VETO_LAYOUT := eco
+VETO_MAKE = $(MAKE) --no-print-directory BUILD=$(VETO_BUILD) DESIGN_JSON=design_veto.json CONFIG=signoff/$(TOP)_veto.toml \
+  REVISION=veto LAYOUT=$(VETO_LAYOUT)
 
 .PHONY: veto-sources signoff-veto
 
@@ -363,14 +368,6 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 # any target of the final revision: make veto-route, veto-bench, veto-views
 veto-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
-
-# the final revision's layout as an ECO on the base revision's database, in a
-# build folder of its own: make eco-route, eco-floorplan-check
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=build/veto_eco DESIGN_JSON=design_veto.json \
-  CONFIG=signoff/$(TOP)_veto.toml REVISION=veto LAYOUT=eco
-
-eco-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
-	$(ECO_MAKE) $*
 
 # targets of the final revision that need no layout
 .PHONY: veto-bench veto-sim veto-synth

@@ -865,7 +865,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    logic [8:0] queue_min_hits [DEPTH];
    logic [13:0] queue_span_min [DEPTH];
 +  logic [8:0] queue_veto_ratio [DEPTH];
-+  logic queue_veto_drop [DEPTH];
++  logic [DEPTH-1:0] queue_veto_drop;  // packed, so that every reader numbers the entries alike
  
    // a take at the same edge frees a place for the insertion
    assign pop = head_take && head_valid;

@@ -93,7 +93,15 @@ proc eco_resolve {kind args} {
   error "unknown reference $kind"
 }
 
+# a name of the new netlist as the database keeps it: the start's names came from
+# the netlist reader, which escapes brackets that are part of a name, and the
+# parasitics written later name instances so
+proc eco_escape {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 proc eco_cell {name master region} {
+  set name [eco_escape $name]
   set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$cell eq "NULL"} {
     error "cannot create $name of $master"
@@ -191,6 +199,55 @@ foreach name [dict keys $::eco_touched] {
     dict unset ::eco_touched $name
   }
 }
+
+# a new cell on a net of a macro pin that faces the region joins the region: the
+# region fills the space in front of those pins, and a cell kept out of it lands
+# beyond the region, on a long wire from the macro's pin. The region stops a macro
+# halo short of the macro, so such pins lie within two halos of it.
+set reach [expr {round(2 * $macro_halo * $dbu)}]
+set near_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach &&
+          $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+        dict set near_pins [$net getName] 1
+        break
+      }
+    }
+  }
+}
+set members [dict create]
+foreach inst [$group getInsts] {
+  dict set members [$inst getName] 1
+}
+set joined 0
+foreach name $::eco_new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $members [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $near_pins [$net getName]]} {
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "region: $joined new cells at macro pins beside the region join it"
 
 # first places: the mean of the placed neighbours, repeated so that chains of new cells fill in
 proc neighbour_mean {inst {fanout_limit 64}} {

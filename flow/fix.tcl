@@ -27,9 +27,13 @@ set block [ord::get_db_block]
 
 # The router's extraction reads the long wires along the hit store's edge
 # lighter than sign-off does, which measured 0.65 ns at pins whose limit is
-# 0.595 ns. The nets into macro inputs are held to a tighter slew here, and
-# repair may change those nets alone; the start's cells do not move.
+# 0.595 ns, and sign-off's slow corner takes the extracted capacitance times
+# 1.12, which put two hit-store outputs 4 fF over their 64 fF limit after the
+# ECO. The nets at macro pins are held to a tighter slew and to their
+# capacitance less a margin here, and repair may change those nets alone; the
+# start's cells do not move.
 set fix_max_slew 0.45
+set fix_cap_margin 15
 set_max_transition $fix_max_slew [current_design]
 set held {}
 set free 0
@@ -37,21 +41,21 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set into_macro 0
+  set at_macro 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isBlock] && [$iterm isInputSignal]} {
-      set into_macro 1
+    if {[[$iterm getInst] isBlock] && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      set at_macro 1
       break
     }
   }
-  if {$into_macro} {
+  if {$at_macro} {
     incr free
   } else {
     $net setDoNotTouch 1
     lappend held $net
   }
 }
-puts "fix: $free nets into macro inputs may change"
+puts "fix: $free nets at macro pins may change"
 
 remove_fillers
 foreach inst [$block getInsts] {
@@ -61,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 set start_cells [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin 0
+repair_design -slew_margin 0 -cap_margin $fix_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/fix/congestion.rpt
 foreach inst [$block getInsts] {

@@ -7,12 +7,13 @@ synth = "build/veto/synth/alewife_cmt.v"
 def = "build/veto/final/alewife_cmt.def"
 gds = "build/veto/final/alewife_cmt.gds"
 
-# The final revision is placed and routed again on the base revision's floorplan
-# and grid, with the fitter region's whitespace taking the veto.
+# The final revision is an ECO on the base revision's routed database: the
+# netlist patch, its cells in the region's whitespace, clock trees for the new
+# registers, repair and routing of the changed nets, then the fix stage.
 [frozen]
 start = "build/final/alewife_cmt.def"
-keep = ["outline", "pins", "pin_order"]
-reason = "The veto changes the ingress, the queue and the fitter, and synthesis of the patched RTL renames and remaps most gates, so the final revision is placed and routed again from the base revision's floorplan, macros and grid. Netlist, placement and clock tree therefore differ by design; outline, pin shapes and pin order are those of the base revision. The ECO on the base revision's routed database (make eco-route) is the alternative; it is not signed off."
+keep = ["outline", "pins", "pin_order", "ports"]
+reason = "The veto changes the ingress, the queue and the fitter: the ECO adds the new logic and registers, removes the logic that the change leaves driving nothing, adds clock and repair buffers and reroutes the nets whose pins changed. Netlist, logic, clock tree and placement therefore differ by design (the removed cells count as changes of placement, the new registers as changes of the clock tree); the start's cells are locked while the new cells are placed. Outline, pin shapes, pin order and ports are those of the base revision."
 
 [[mode]]
 name = "func"
@@ -65,12 +66,8 @@ reason = "FIFO words are read on link_clk only once the synchronized write point
 [decks]
 extra_rules = false
 
-
-# The register-by-register comparison with the RTL finds the next states of the
-# DROP copies different, and the cause in the synthesized netlist was not found
-# in this release. The equivalence check from reset proves the placed netlist
-# equal to the RTL (make veto-equiv), the final netlist is proved equal to the
-# synthesized one, and the gate-level runs that drop vetoed candidates pass.
-[[retimed]]
-registers = ["u_peak_queue.queue_veto_drop*", "u_fitter.veto_drop"]
-reason = "The sign-off's RTL comparison, with registers paired by name, finds these nine registers' next states different; the equivalence check from reset proves the placed netlist equal to the RTL, the final netlist is proved equal to the synthesized one, and the gate-level bench runs with DROP set pass. What they feed rests on the random runs."
+# the final revision's own target: the ECO leaves every cell of the start where
+# it was (figure of the frozen check)
+[[goal]]
+figure = "cells_moved"
+max = 0
