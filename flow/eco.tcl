@@ -318,6 +318,36 @@ foreach inst [$block getInsts] {
   }
 }
 global_placement -incremental -density $place_density -skip_io
+
+# A new register that samples a macro output goes to that pin, as the start's
+# read registers do: the macro's read access leaves little of the period, and
+# the placer draws such a register toward its many loads, away from the one
+# pin. Every macro pin lies on its bottom edge, so the register goes a halo
+# below the macro, under the pin.
+set at_pins 0
+foreach inst $::eco_new {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {[$macro isBlock] && [$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] \
+          [expr {[[$macro getBBox] yMin] - $reach / 2 - $height}]
+        incr at_pins
+      }
+      break
+    }
+  }
+}
+puts "placement: $at_pins new registers at the macro pins that they sample"
 detailed_placement
 
 proc distance {inst x y} {
