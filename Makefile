@@ -313,7 +313,7 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sha256
 	  --out $@.new | tee $(@D)/patch.log
 	mv $@.new $@
 
-$(STAMPS)/eco.sha256: $(ECO_PATCH) $(ECO_START_DB) flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+$(STAMPS)/eco.sha256: $(ECO_PATCH) $(ECO_START_DB) flow/eco.tcl flow/region.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS))
 
 $(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE

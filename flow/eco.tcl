@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join [file dirname [info script]] region.tcl]
 
 set_thread_count $backend_threads
 define_corners slow fast
@@ -576,6 +577,14 @@ clock_tree_synthesis \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter
 set_propagated_clock [all_clocks]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_eco_clock_* [$inst getName]]} {
+    lappend tree_buffers [$inst getName]
+  }
+}
+pull_to_sinks $tree_buffers
+adopt_into_region $group
 detailed_placement
 
 # repair, with the new cells and their nets free to change

@@ -66,6 +66,34 @@ foreach inst [$block getInsts] {
 set start_cells [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin $fix_cap_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
+# Hold at the fast corner: on the ECO's new clock subtrees sign-off gives each
+# stage a few tens of picoseconds more delay than the router's extraction, so
+# that a path into a register on such a subtree met by +0.09 ns here missed by
+# -0.048 ns there. The registers that those subtrees clock get 0.15 ns for
+# that gap on top of the clocks' 0.05 ns of hold uncertainty, and hold is
+# repaired on every net.
+set eco_tree_hold_uncertainty 0.20
+set eco_tree_pins {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst isBlock]} {
+    continue
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *eco_clock* [[$iterm getInst] getName]]} {
+      lappend eco_tree_pins [$inst getName]/CLK
+      break
+    }
+  }
+}
+puts "fix: [llength $eco_tree_pins] registers on the ECO's clock subtrees"
+if {[llength $eco_tree_pins]} {
+  set_clock_uncertainty -hold $eco_tree_hold_uncertainty [get_pins $eco_tree_pins]
+}
+repair_timing -hold -max_buffer_percent $repair_max_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/fix/congestion.rpt
 foreach inst [$block getInsts] {
@@ -74,9 +102,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "fix: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
-foreach net $held {
-  $net setDoNotTouch 0
-}
 
 detailed_route \
   -output_drc $build_dir/fix/drc.rpt \
