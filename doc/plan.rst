@@ -423,7 +423,7 @@ The estimate counts the added registers and the logic around them.
      - 705
      - 3,200
 
-The trial synthesis of the patched RTL, with the base revision's script and
+The trial synthesis of the patched RTL (run 008), with the base revision's script and
 settings, gave 48,557 cells (44,888 for the base revision in the same run),
 9,440 registers (8,722) and 1,877,240 um2 (1,814,721 um2). The veto adds
 3,669 cells (8.2%), 718 registers and 62,519 um2 of standard cells, about
@@ -431,9 +431,11 @@ settings, gave 48,557 cells (44,888 for the base revision in the same run),
 utilization over the L (51.8% from the netlist) and about 56,300 cells after
 the tree and repair at the base revision's ratio, under the ceiling of
 63,000. The fitter region is sized by area and holds 642,842 um2 (see
-Fitter region). Placed on the base revision's floorplan, the final revision
-fills it to 49.4% (18,096 members of 317,865 um2), under the floorplan
-check's limit of 65%.
+Fitter region). Placed again on the base revision's floorplan, the final
+revision filled it to 49.4% (18,096 members of 317,865 um2); the ECO, which
+keeps the base revision's cells and adds the veto's, fills it to 54.4%
+(20,920 members of 349,912 um2, run 010), under the floorplan check's limit
+of 65%.
 
 The synthesizer's timing, with ideal clocks and before repair, gives a worst
 slack of -1.046 ns and a total of -54.5 ns (base -1.304 ns and -123.7 ns). The
@@ -445,19 +447,38 @@ change. The stage-4 partial product and the segment sum adder follow at
 before repair in both revisions). These estimates move by a few tenths of a
 nanosecond whenever the RTL text changes, because the synthesizer draws its
 cells anew. The placement of the final revision meets setup with a worst slack
-of +0.78 ns, on the hit store's read data, and the ``intercept`` registers are
+of +0.78 ns (run 008), on the hit store's read data, and the ``intercept`` registers are
 not among its five worst endpoints, the last of which has +0.99 ns. The
 quotient path therefore keeps its single cycle and gets no register.
 
-The final revision's layout starts from the base revision's floorplan script,
-so outline, pins, macro positions, the fitter region and the grid are the
-base revision's, and it is placed, clock-tree built and routed by the same
-stages. A last stage on its routed database (``flow/fix.tcl``) holds the nets
-into macro inputs to 0.45 ns of slew and buffers those that exceed it, with
-every placed cell locked, because the router's extraction reads the long
-wires along the hit store's edge lighter than sign-off does. An ECO of the
-base revision's routed database (``make eco-route``) is kept as the
-alternative; run 008 gives its state.
+The final revision's layout is an ECO on the base revision's routed database
+(``flow/eco.tcl``), so outline, pins, macro positions, the fitter region, the
+grid and every cell of the base revision that the change keeps stay where they
+are. The netlist patch comes from the two synthesized netlists
+(``scripts/eco_diff.py``, ``scripts/eco_patch.py``): every register input
+that the veto changes, and every register that only the final netlist has,
+gets a copy of its fan-in cone from the final netlist, and an SMT solver
+proves the other register inputs of the changed units equal. Logic that then
+drives nothing is removed. The new cells start at the mean of their placed
+neighbours and are placed with the start's cells locked; the fitter's, and new
+cells on nets of macro pins that face the region, go into the region's
+whitespace; a new register that samples a macro output starts under that pin.
+The new registers get clock subtrees of their own, hung on the start's trees
+at the height that their number needs, and a reset subtree, and join the core
+scan chains in front of the nearest chain register. The tree builder keeps
+its buffers out of the exclusive region, so each new tree buffer is moved to
+the mean of its sinks, level by level, and joins the region when it lies
+inside. Repair works on the patch's nets alone, the nets whose pins changed
+are routed again, and fill follows. A last stage on the routed database
+(``flow/fix.tcl``) holds the nets at macro pins to 0.45 ns of slew and to
+their capacitance less 15%, because the router's extraction reads the long
+wires along the hit store's edge lighter than sign-off does, whose slow
+corner also takes the extracted capacitance times 1.12; and it repairs hold
+with 0.15 ns more hold uncertainty at the registers of the new clock
+subtrees, whose stages sign-off times slower than the router. Every placed
+cell stays locked in that stage. ``VETO_LAYOUT=full`` places
+and routes the final revision again on the base floorplan instead; that was
+release 1.0's layout (run 009). Run 010 gives the ECO's figures.
 
 Memories
 --------
