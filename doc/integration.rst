@@ -217,8 +217,9 @@ Every flop is on one of eight chains. Chain 7 holds every ``link_clk`` flop
 and shifts on ``link_clk``, and chains 0 to 6 share the ``core_clk`` flops.
 Both clocks must run during a shift, and both reset pins must be held high.
 The lengths below are those of the base revision's routed netlist, as the
-scan shift check traced them. The final revision's chains are longer by its
-added flops, and its own scan check report gives their lengths.
+scan shift check traced them. The final revision's ECO puts its 718 new
+flops in front of a register of each core chain: 1,336 flops on chains 0 to
+3, 5 and 6, 1,335 on chain 4 and 89 on chain 7 (scan shift check, run 010).
 
 .. list-table::
    :header-rows: 1

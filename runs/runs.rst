@@ -128,9 +128,19 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 56,259
      - 1,031,363
+   * - 010 final revision, ECO on the base routed database
+     - 942a6f8
+     - sign-off: SIGNOFF PASS (record)
+     - +1.181 / met
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 59,552
+     - 1,067,219
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
-``009_release.rst``. ``signoff.csv`` is written by the sign-off command's
+``009_release.rst``, ``010_final_revision_eco.rst``. ``signoff.csv`` is written by the sign-off command's
 ``--record``.
