@@ -145,6 +145,9 @@ is the final revision's goal in its configuration.
      - +0.343 / +0.148 / +0.019
    * - Setup, shift, slow (ns)
      - +2.669
+     - +2.502
+   * - Recovery, shift, slow (ns): the reset pin in test mode
+     - +1.914
      - +1.021
    * - Placed cells
      - 52,255

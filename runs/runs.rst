@@ -138,9 +138,29 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 59,552
      - 1,067,219
+   * - 011 base revision, clean checkout, release
+     - 96efe8f
+     - sign-off: SIGNOFF PASS (release)
+     - +1.795 / met
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 52,255
+     - 958,613
+   * - 011 final revision (ECO), clean checkout, release
+     - 96efe8f
+     - sign-off: SIGNOFF PASS (release)
+     - +1.181 / met
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 59,552
+     - 1,067,219
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
-``009_release.rst``, ``010_final_revision_eco.rst``. ``signoff.csv`` is written by the sign-off command's
+``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

@@ -18,39 +18,44 @@ Shower veto).
 
 <img src="runs/images/alewife_cmt_veto_route.png" width="280" alt="routed layout of the final revision">
 
-Release 1.0 is tagged `release-1.0`; its design and flow are those of
-commit `56a30c6`. Both revisions give SIGNOFF PASS from a clean checkout (run
-009), the base revision with `--release` and the final revision with
-`--record` and then `--release`, with the kit's extra DRC rules and the density rules
-not run.
+Release 1.1 is tagged `release-1.1`; its design and flow are those of commit
+`96efe8f`, and it is the hand-off. Its
+final revision is an ECO on the base revision's routed database: the base
+revision's cells stay where they are and the veto goes into the fitter
+region's whitespace. Both revisions give SIGNOFF PASS from a clean checkout
+with one `make signoff`, and then with `--release` (run 011), with the kit's
+extra DRC rules and the density rules not run. Release 1.0 (tag
+`release-1.0`, commit `d366d4f`) placed and routed the final revision again
+on the base floorplan and listed nine registers as retimed; release 1.1
+replaces it.
 
 ## Targets and results
 
-Figures come from run 009: the base revision built and signed off from a
-clean clone of commit `e8ccb93`, the final revision from the same clone at
-commit `56a30c6`, which changed only the final revision's stages and
-configuration. A row that names another source gives it.
+Figures come from run 011: both revisions built and signed off from a clean
+clone of commit `96efe8f` with one `make signoff`. A row that names
+another source gives it.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns), slow corner with 5% OCV | setup WNS +1.795 ns | setup WNS +1.793 ns | run 009 |
-| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | run 009 |
-| Hold | no violation at any corner | +0.098 ns worst (fast corner) | +0.090 ns worst (fast corner) | run 009 |
-| Scan shift | 25 MHz | setup +2.669 ns | setup +3.589 ns | run 009 |
-| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | run 009 |
+| core_clk | 115 MHz (8.695 ns), slow corner with 5% OCV | setup WNS +1.795 ns | setup WNS +1.181 ns | run 011 |
+| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | run 011 |
+| Hold | no violation at any corner | +0.098 ns worst (fast corner) | +0.019 ns worst (fast corner) | run 011 |
+| Scan shift | 25 MHz | setup +2.669 ns | setup +2.502 ns | run 011 |
+| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | run 011 |
 | Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | `make latency-check`, `make veto-latency-check` |
-| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 52,255 routed | 48,550 synthesized, 56,259 routed | run 009 |
-| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | run 009 |
-| Utilization over the L | 50% on the base netlist | 51.0% placed | 52.9% placed | `make floorplan-check` |
-| Fitter region | beside the notch, whitespace for the veto | 40.1% of 642,842 um2 | 49.5% of 642,842 um2 | `make floorplan-check` |
+| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 52,255 placed | 48,550 synthesized, 59,552 placed | run 011 |
+| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | run 011 |
+| Utilization over the L | 50% on the base netlist | 51.0% placed | 54.6% placed | `make floorplan-check`, `make veto-floorplan-check` |
+| Fitter region | beside the notch, whitespace for the veto | 40.1% of 642,842 um2 | 54.4% of 642,842 um2 | `make floorplan-check`, `make veto-floorplan-check` |
 | Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | `make signoff` |
-| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes and order | run 009 (frozen check) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | run 009 |
-| Static IR drop | 3% per rail | 0.105% (1.27 mV) | 0.180% (2.15 mV) | run 009 |
-| Power | | 82.0 mW on the workload run | 84.1 mW on the workload run, veto on | run 009 |
-| DRC, LVS, antenna | clean | 0, clean, 0 (main DRC rules) | 0, clean, 0 (main DRC rules) | run 009 |
-| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 009 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | run 009 |
+| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | run 011 (frozen check) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | run 011 |
+| Static IR drop | 3% per rail | 0.105% (1.27 mV) | 0.106% (1.27 mV) | run 011 |
+| Power | | 82.0 mW on the workload run | 85.3 mW on the workload run, veto on | run 011 |
+| DRC, LVS, antenna | clean | 0, clean, 0 (main DRC rules) | 0, clean, 0 (main DRC rules) | run 011 |
+| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 011 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | run 011 |
+| ECO | the base revision's placement kept outside the change | | 12,646 cells added, 5,349 removed, 0 moved, 0 resized; 21,974 nets rerouted | run 011 (frozen check) |
 
 ## Layout of the repository
 
@@ -74,7 +79,7 @@ configuration. A row that names another source gives it.
 
 Required: the `signoff` command, the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, OpenROAD and OpenSTA, KLayout's
-Python module, Python 3, z3 (for `make eco-*` only),
+Python module, Python 3, the z3 solver (for the final revision's netlist patch),
 and the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci`. It runs the bench, coverage and the mutant
@@ -90,6 +95,8 @@ layout, writes the hand-off views and runs the sign-off command on
 `signoff/alewife_cmt.toml` and then on `signoff/alewife_cmt_veto.toml`.
 `SIGNOFF_FLAGS=--release` applies the release bars. Any target of the final
 revision is `make veto-TARGET` (for example `veto-route`, `veto-views-veto`);
+its layout is the ECO on the base revision's routed database (`VETO_LAYOUT=full`
+places and routes it again on the base floorplan instead);
 its sources are the base sources with `eco/*.patch` applied, in
 `build/veto/src`. `make views` writes the hand-off views of both revisions
 (`build/views`, `build/veto/views`; see `doc/integration.rst`). Every stage
@@ -97,15 +104,14 @@ writes into `build/` and reruns only when its inputs' content changes.
 
 ## Open items
 
-- The final revision is placed and routed again on the base floorplan. The
-  ECO on the base revision's routed database (`make eco-route`, run 008) gives
-  a patched netlist that the equivalence check proves equal to the final
-  RTL, but its last check run left 2,110 nets with partial parasitics and two
-  hit-store outputs over their capacitance limit.
-- The sign-off's RTL comparison finds the next states of the final
-  revision's nine DROP registers different from the RTL; they are listed
-  under `[[retimed]]` and rest on the equivalence proof from reset and the
-  random runs, and the cause is open (run 009).
+- The final revision's worst hold slack is +0.019 ns at the fast corner. It
+  rests on 0.15 ns of extra hold uncertainty that the fix stage gives the
+  registers of the ECO's new clock subtrees, because sign-off times those
+  subtrees' stages 20 to 50 ps slower than the router does; the cause of that
+  gap is open (run 010).
+- Why sign-off's RTL comparison failed the queue's DROP copies while they
+  were a 1-bit unpacked array is not established; as a packed vector they
+  pass (run 010).
 - Not run in sign-off: the kit's extra DRC rules (a release of a block over
   10,000 cells leaves them out) and the density rules; metal fill is left to
   the chip (TopMetal1 covers about 4.4% against a minimum of 25%).
@@ -115,3 +121,7 @@ writes into `build/` and reruns only when its inputs' content changes.
 - Three mutants survive that no test can tell from the design (run 007).
 - The equivalence of each final netlist with its RTL rests on random runs for
   316 registers (the lanes' `product_tick` bits).
+- The hand-off LEF marks the L as its OVERLAP shape and puts every
+  obstruction inside the L, but does not mark the notch itself as an
+  obstruction: the notch holds the link macro, and an obstruction there
+  would bar the chip's wiring to it (`doc/integration.rst`, Notch keep-out).
