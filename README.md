@@ -45,7 +45,7 @@ another source gives it.
 | Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | `make latency-check`, `make veto-latency-check` |
 | Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 52,255 placed | 48,550 synthesized, 59,552 placed | run 011 |
 | Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | run 011 |
-| Utilization over the L | 50% on the base netlist | 51.0% placed | 54.6% placed | `make floorplan-check`, `make veto-floorplan-check` |
+| Utilization over the L | 50% on the base netlist | 50.9% placed | 54.6% placed | `make floorplan-check`, `make veto-floorplan-check` |
 | Fitter region | beside the notch, whitespace for the veto | 40.1% of 642,842 um2 | 54.4% of 642,842 um2 | `make floorplan-check`, `make veto-floorplan-check` |
 | Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | `make signoff` |
 | Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | run 011 (frozen check) |
