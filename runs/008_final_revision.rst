@@ -96,7 +96,7 @@ removed).
 
 Its first layout failed the equivalence check at the hit store's
 ``A_ADDR[8]``, a difference that random values had missed; with the solver
-the placed netlist was proved equal to the final RTL (eqcheck EQUIVALENT),
+the placed netlist was proved equal to the final RTL (the equivalence check gave EQUIVALENT),
 with the region at 53.4% and the core chains at 1,335 and 1,336 flops. A
 sign-off run of that layout then failed three checks::
 
