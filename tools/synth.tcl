@@ -35,6 +35,12 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# the revision byte's tie cells stay, one a bit, for a change of the metal layers
+set revision_ties [get_cells -quiet -filter "is_hierarchical == false" *.u_revision.*]
+if {[llength $revision_ties]} {
+  set_dont_touch $revision_ties
+}
+
 synthesize -stages $out/stages
 report_results
 report_results > $out/results.rpt
