@@ -58,19 +58,15 @@ ROUTE_DEF := $(BUILD)/route/$(TOP).def
 ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-# the layout that the final DEF, GDS and views come from: the final revision's
+# the layout that the final DEF, GDS and views come from: each revision's
 # routed database passes the fix stage first
-ifeq ($(REVISION),veto)
 LAST_STAGE := fix
-else
-LAST_STAGE := route
-endif
 LAST_DB := $(BUILD)/$(LAST_STAGE)/$(TOP).odb
 LAST_DEF := $(BUILD)/$(LAST_STAGE)/$(TOP).def
 LAST_NETLIST := $(BUILD)/$(LAST_STAGE)/$(TOP).v
 export LAST_STAGE
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
-BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl
+BACKEND_SETTINGS := flow/settings.tcl flow/settings_backend.tcl flow/rc.tcl
 
 # LAYOUT=eco makes a layout an ECO on the base revision's routed database, one
 # stage that writes both the placed and the routed database; the final
@@ -84,11 +80,12 @@ else
 PLACE_STAMP := $(STAMPS)/place.sha256
 ROUTE_STAMP := $(STAMPS)/route.sha256
 endif
-ECO_START_DB := build/route/$(TOP).odb
+ECO_START_DB := build/fix/$(TOP).odb
 ECO_START_NETLIST := build/synth/$(TOP).v
 ECO_PATCH := $(BUILD)/eco/patch.tcl
 # the scripts of the stages up to placement; a later stage's script does not rerun them
-FLOW_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/scan_stitch.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/place.tcl flow/scan_stitch.tcl \
+  flow/spares.tcl flow/rc.tcl
 
 # views that the GDS is streamed with: the layout is made with the flow platform's LEFs
 STREAM_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -366,7 +363,7 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	sha256sum $(VETO_PATCHES) > $@
 
 # any target of the final revision: make veto-route, veto-bench, veto-views
-veto-%: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST)
+veto-%: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
 
 # targets of the final revision that need no layout
@@ -377,5 +374,5 @@ veto-bench veto-sim veto-synth: $(VETO_SOURCES)/applied
 CI_STEPS += veto-bench
 
 # the frozen outline and pins are compared with the base revision's final layout
-signoff-veto: $(VETO_SOURCES)/applied $(ROUTE_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
+signoff-veto: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
 	$(VETO_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

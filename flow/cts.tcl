@@ -78,6 +78,26 @@ clock_tree_synthesis \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
   {*}$cts_tool_args
+
+# The tree builder keeps its buffers out of the exclusive fitter region, so
+# the fitter's gate drove its root buffer 240 um away and its output slewed
+# 0.29 ns. Each gate's root buffer stands beside the gate, in the gate's group.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {$buffer eq $gate || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $buffer
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -151,8 +151,18 @@ proc eco_peer_group {group_name pin names} {
 source $patch_file
 puts "patch: [llength $::eco_new] cells added, [llength $::eco_registers] of them registers"
 
-# logic whose outputs drive nothing any more
+# the revision byte's tie cells stay, for a later change of the metal layers
+foreach inst $::eco_new {
+  if {[string match *.u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# logic whose outputs drive nothing any more; spares are kept
 proc dead {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set outputs 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -447,13 +457,40 @@ foreach inst $::eco_registers {
   touch $net
 }
 
-# clocks: each source's new registers get a tree of their own, hung on the start's tree
-# at the height that its size needs, so that their insertion delay matches their neighbours'
+# registers split in halves across their wider spread until each part spans at most span
+proc bisect {items span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] < 2 || max($width, $height) <= $span} {
+    return [list [lmap item $items {lindex $item 2}]]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $span] [bisect [lrange $sorted $half end] $span]]
+}
+
+# Clocks: the new registers of each source, in parts of at most a cluster span,
+# get a tree each, hung on the start's tree at the height that its size needs,
+# so that their insertion delay matches their neighbours'. One tree for all the
+# registers of a source ran its top nets over 1.5 mm, across the hit store,
+# and slewed 0.3 ns.
 set clock_nets {}
+set span [expr {round($eco_clock_cluster_span * $dbu)}]
 dict for {group_name members} $::eco_peers {
   lassign [dict get $::eco_peer_groups $group_name] pin names
-  if {$pin eq "CLK"} {
-    lappend clock_nets [hang $group_name $members $names $pin clock]
+  if {$pin ne "CLK"} {
+    continue
+  }
+  set items [lmap member $members {
+    lassign [[$block findInst [lindex $member 0]] getLocation] x y
+    list $x $y $member
+  }]
+  set part 0
+  foreach cluster [bisect $items $span] {
+    lappend clock_nets [hang ${group_name}_$part $cluster $names $pin clock]
+    incr part
   }
 }
 
@@ -687,9 +724,8 @@ check_placement
 write_db $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route/$design.spef
-read_spef $build_dir/route/$design.spef
+write_corner_parasitics $build_dir/route/$design {slow fast}
+read_corner_parasitics $build_dir/route/$design {slow fast}
 report_design_area
 report_clock_skew -setup
 report_clock_skew -hold

@@ -12,7 +12,11 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/route/$design.odb
+# a round reads the routed layout or the round before it
+set fix_from $build_dir/[expr {[info exists ::env(FIX_FROM)] ? $::env(FIX_FROM) : "route"}]
+set fix_to $build_dir/[expr {[info exists ::env(FIX_TO)] ? $::env(FIX_TO) : "fix"}]
+file mkdir $fix_to
+read_db $fix_from/$design.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_max_transition $clock_slew -clock_path [all_clocks]
@@ -21,20 +25,15 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-read_spef $build_dir/route/$design.spef
+read_corner_parasitics $fix_from/$design {slow fast}
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-# The router's extraction reads the long wires along the hit store's edge
-# lighter than sign-off does, which measured 0.65 ns at pins whose limit is
-# 0.595 ns, and sign-off's slow corner takes the extracted capacitance times
-# 1.12, which put two hit-store outputs 4 fF over their 64 fF limit after the
-# ECO. The nets at macro pins are held to a tighter slew and to their
-# capacitance less a margin here, and repair may change those nets alone; the
-# start's cells do not move.
-set fix_max_slew 0.45
-set fix_cap_margin 15
-set_max_transition $fix_max_slew [current_design]
+# Slew and capacitance at the macro pins, on the extracted wires of each
+# corner: the long wires along the hit store's edge come closest to the pins'
+# limits. Repair may change those nets alone, and the placed cells do not move.
 set held {}
 set free 0
 foreach net [$block getNets] {
@@ -65,37 +64,91 @@ foreach inst [$block getInsts] {
 }
 set start_cells [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin $fix_cap_margin
-foreach net $held {
-  $net setDoNotTouch 0
+
+# Clock nets over the flow's slew target: with the cuts' full resistance, a
+# tree net that crosses a millimetre (the ECO's subtree roots, a leaf that
+# feeds a distant clock gate) slews up to 0.3 ns. Each load beyond the reach
+# of the driver gets a chain of repeaters a reach apart, and a net with none
+# so far gets a larger driver.
+proc load_slew {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} {
+    return 0
+  }
+  return [get_property $pin slew_max]
 }
-# Hold at the fast corner: on the ECO's new clock subtrees sign-off gives each
-# stage a few tens of picoseconds more delay than the router's extraction, so
-# that a path into a register on such a subtree met by +0.09 ns here missed by
-# -0.048 ns there. The registers that those subtrees clock get 0.15 ns for
-# that gap on top of the clocks' 0.05 ns of hold uncertainty, and hold is
-# repaired on every net.
-set eco_tree_hold_uncertainty 0.20
-set eco_tree_pins {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst isBlock]} {
+set upsized {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set repeaters 0
+set reach [expr {round($clock_repeater_reach * $dbu)}]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
     continue
   }
-  foreach iterm [[$clock getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match *eco_clock* [[$iterm getInst] getName]]} {
-      lappend eco_tree_pins [$inst getName]/CLK
+  set worst 0
+  set far {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set worst [expr {max($worst, [load_slew $iterm])}]
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {$worst <= $clock_slew} {
+    continue
+  }
+  if {![llength $far]} {
+    set inst [$driver getInst]
+    if {[dict exists $upsized [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst swapMaster [$db findMaster [dict get $upsized [[$inst getMaster] getName]]]
+      $inst setPlacementStatus PLACED
+      puts [format "fix: %s slews %.3f ns, %s upsized" [$net getName] $worst [$inst getName]]
+    }
+    continue
+  }
+  # a chain of repeaters, evenly spaced, laid from the load back to the driver
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set stages [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($reach)))}]
+    set load $iterm
+    for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+      set share [expr {double($stage) / $stages}]
+      insert_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] -buffer_cell $clock_repeater \
+        -location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]] \
+        -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+      incr repeaters
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    }
+  }
+  puts [format "fix: %s slews %.3f ns, repeaters toward %d loads" [$net getName] $worst [llength $far]]
+}
+# repeaters inside the exclusive fitter region join it, or legalization would push them out
+set group [$block findGroup $region_name]
+foreach inst [$block getInsts] {
+  if {![string match clock_repeater_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
       break
     }
   }
 }
-puts "fix: [llength $eco_tree_pins] registers on the ECO's clock subtrees"
-if {[llength $eco_tree_pins]} {
-  set_clock_uncertainty -hold $eco_tree_hold_uncertainty [get_pins $eco_tree_pins]
+
+repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+foreach net $held {
+  $net setDoNotTouch 0
 }
-repair_timing -hold -max_buffer_percent $repair_max_buffer_percent
+# hold at the fast corner, on every net
+repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $repair_max_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/fix/congestion.rpt
+global_route -end_incremental -congestion_report_file $fix_to/congestion.rpt
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -104,7 +157,7 @@ foreach inst [$block getInsts] {
 puts "fix: [expr {[llength [$block getInsts]] - $start_cells}] cells added"
 
 detailed_route \
-  -output_drc $build_dir/fix/drc.rpt \
+  -output_drc $fix_to/drc.rpt \
   -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
   -top_routing_layer [lindex [split $route_signal_layers -] 1] \
   -or_seed $route_seed \
@@ -115,13 +168,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $build_dir/fix/$design.odb
-write_def $build_dir/fix/$design.def
+write_db $fix_to/$design.odb
+write_def $fix_to/$design.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/fix/$design.spef
-read_spef $build_dir/fix/$design.spef
+write_corner_parasitics $fix_to/$design {slow fast}
+read_corner_parasitics $fix_to/$design {slow fast}
 report_wns
 report_tns
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $fix_to/electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $fix_to/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $fix_to/hold.rpt

@@ -147,6 +147,9 @@ global_placement -density $place_density -timing_driven -incremental
 # the tied flops have moved, so the groups are formed again
 puts "tie cells: [share_ties $tie_fanout]"
 
+# spares before the stitch, so that their flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # electrical repair: the reset nets, wires stretched by the spread of the lanes, and

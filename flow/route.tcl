@@ -75,9 +75,8 @@ write_db $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route/$design.spef
-read_spef $build_dir/route/$design.spef
+write_corner_parasitics $build_dir/route/$design {slow fast}
+read_corner_parasitics $build_dir/route/$design {slow fast}
 report_design_area
 
 proc value_range {pins kind} {

@@ -81,7 +81,7 @@ set scan_fanout 8
 
 # placement
 set tie_fanout 8
-set rc_script $platform/setRC.tcl
+set rc_script [file join [file dirname [info script]] rc.tcl]
 set signal_layers Metal2-Metal5
 set place_density 0.50
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

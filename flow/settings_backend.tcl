@@ -37,3 +37,43 @@ set route_seed 42
 
 # fill: plain fill cells only, because decap cells break the kit's M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction: sign-off takes the slow corner at 1.12 and the fast corner at
+# 0.88 times the extracted capacitance, so each corner reads its own copy
+set extraction_rules $platform/rcx_patterns.rules
+set extraction_cap_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# one extraction, and a SPEF a corner with its capacitance unit scaled; the
+# layout must be written first, because extraction drops the router's patches
+proc write_corner_parasitics {prefix corners} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $prefix.spef
+  set channel [open $prefix.spef]
+  set text [read $channel]
+  close $channel
+  foreach corner $corners {
+    set scale [dict get $::extraction_cap_scale [lindex [split $corner _] 0]]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "$prefix.spef has no capacitance unit of 1 PF"
+    }
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+}
+
+proc read_corner_parasitics {prefix corners} {
+  foreach corner $corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# fix stage on the routed database, in percent of the limits and in ns
+set fix_slew_margin 0
+set fix_cap_margin 0
+set fix_hold_margin 0
+# ECO clock trees
+set eco_clock_cluster_span 400.0
+
+set clock_repeater sg13g2_buf_8
+set clock_repeater_reach 350.0

@@ -39,8 +39,9 @@ read_db $build_dir/$layout_stage/$design.odb
 # parasitics of the routed wires
 set spef $views_dir/${design}_$corner.spef
 if {$step eq "parasitics"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  source $rc_script
+  write_corner_parasitics $work_dir/${design}_extracted [list $corner]
+  file rename -force $work_dir/${design}_extracted_$corner.spef $spef
   exit
 }
 set mode $::env(VIEW_MODE)

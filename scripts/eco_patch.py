@@ -78,14 +78,16 @@ class Patch:
             self.copies[name] = copy
             self.cells += 1
             self.region_cells += region
-            self.lines.append(f"eco_cell {copy} {master} {region}")
+            # a cell that the RTL instantiates keeps its name; synthesis names its own cells with _
+            cell_name = tcl_word(name) if not name.startswith("_") and name not in self.old.cells else copy
+            self.lines.append(f"eco_cell {cell_name} {master} {region}")
             outputs = self.new.outputs[master]
             for input_pin, input_net in sorted(pins.items()):
                 if input_pin in outputs:
                     continue
-                self.lines.append(f"eco_connect {copy} {input_pin} {self.reference(input_net, region)}")
+                self.lines.append(f"eco_connect {cell_name} {input_pin} {self.reference(input_net, region)}")
             for output_pin in sorted(outputs & set(pins)):
-                self.lines.append(f"eco_output {copy} {output_pin} {copy}_{output_pin}")
+                self.lines.append(f"eco_output {cell_name} {output_pin} {copy}_{output_pin}")
         return f"net {copy}_{pin}"
 
     def tie(self, leaf, region):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF with the fitter region's members highlighted."""
+"""Draw a placed DEF with the fitter region's members and the spare cells highlighted."""
 
 import argparse
 import os
@@ -17,7 +17,10 @@ COLOURS = {
     "macros": (0x60b040, "macros"),
     "region": (0x2040ff, "region outline"),
     "notch": (0x603050, "notch"),
+    "spares": (0xffe000, "spare cells, drawn 8 um larger"),
 }
+SPARE_PREFIX = "spare_"
+SPARE_MARK = 8.0
 
 
 def main():
@@ -50,7 +53,7 @@ def main():
     def box(x1, y1, x2, y2):
         return kdb.DBox(x1, y1, x2, y2)
 
-    counts = {"cells": 0, "members": 0}
+    counts = {"cells": 0, "members": 0, "spares": 0}
     for name, (master, location) in layout.components.items():
         if location is None or master not in masters or master.startswith("sg13g2_fill"):
             continue
@@ -60,6 +63,11 @@ def main():
             width, height = height, width
         if masters[master][3] == "BLOCK":
             kind = "macros"
+        elif name.startswith(SPARE_PREFIX):
+            kind = "spares"
+            counts[kind] += 1
+            top.shapes(layers[kind]).insert(box(x - SPARE_MARK, y - SPARE_MARK, x + width + SPARE_MARK, y + height + SPARE_MARK))
+            continue
         else:
             kind = "members" if name in members else "cells"
             counts[kind] += 1
@@ -91,7 +99,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.png, args.width, args.width)
-    print(f"{args.png}: {counts['members']} region members, {counts['cells']} other cells")
+    print(f"{args.png}: {counts['members']} region members, {counts['spares']} spare cells, {counts['cells']} other cells")
 
 
 if __name__ == "__main__":
