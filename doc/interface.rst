@@ -280,9 +280,10 @@ on write and read as 0.
    * - 0x7F
      - ``ID``
      - 16
-     - 0x0100 + LANES
+     - 0x0100 + LANES (base), 0x0200 + LANES (final)
      - RO
-     - Revision [15:8] (1, in both revisions), LANES [7:0]
+     - Revision [15:8]: 1 in the base revision, 2 in the final revision,
+       which has the shower veto. LANES [7:0]
 
 Coefficients read back as their 16 bits with zeros above, not sign-extended.
 Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
@@ -561,7 +562,8 @@ keeps its length, so records, takes and counters keep the timing of the
 base revision.
 
 With ``RATIO = 0``, its reset value, the final revision gives the same
-records, answers, counters and port timing as the base revision.
+records, answers, counters and port timing as the base revision. Only the
+answer to a read of ``ID`` differs, in its revision byte.
 
 Segment lengths
   Segment ``s`` starts at the offset ``u - umin = ceil(s x 2^16 / K)``, so

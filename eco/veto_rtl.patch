@@ -708,7 +708,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
    output logic ans_valid,
    output logic [63:0] ans_data,
    input  logic ans_ready
-@@ -38,6 +39,8 @@
+@@ -38,8 +39,11 @@
    logic [7:0] trim;
    logic [8:0] min_hits;
    logic [13:0] span_min;
@@ -716,8 +716,11 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
 +  logic veto_drop;
    logic [7:0] slice;
    logic [23:0] hits;
++  logic [7:0] revision;
    logic read_edge1;
-@@ -126,6 +129,8 @@
+   logic read_edge2;
+   logic [23:0] local_value;
+@@ -126,6 +130,8 @@
        trim <= RESET_TRIM;
        min_hits <= RESET_MIN_HITS;
        span_min <= RESET_SPAN_MIN;
@@ -726,7 +729,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
      end else begin
        case (word_addr)
          ADDR_THRESHOLD: threshold <= word_data[11:0];
-@@ -135,6 +140,10 @@
+@@ -135,6 +141,10 @@
          ADDR_TRIM: trim <= word_data[7:0];
          ADDR_MIN_HITS: min_hits <= word_data[8:0];
          ADDR_SPAN_MIN: span_min <= word_data[13:0];
@@ -737,7 +740,21 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
          default: ;
        endcase
      end
-@@ -165,13 +174,14 @@
+@@ -155,6 +165,13 @@
+     end
+   end
+ 
++  // revision byte, from tie cells
++  cmt_revision #(
++    .VALUE(REVISION)
++  ) u_revision (
++    .value(revision)
++  );
++
+   // register reads
+   always_comb begin
+     case (word_addr)
+@@ -165,14 +182,15 @@
        ADDR_TRIM: local_value = 24'(trim);
        ADDR_MIN_HITS: local_value = 24'(min_hits);
        ADDR_SPAN_MIN: local_value = 24'(span_min);
@@ -749,10 +766,12 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
        ADDR_FIT_DROPS: local_value = 24'(fit_drops);
        ADDR_FIT_REJECTS: local_value = 24'(fit_rejects);
        ADDR_RECORDS: local_value = 24'(records);
+-      ADDR_ID: local_value = 24'({REVISION, 8'(LANES)});
 +      ADDR_VETOES: local_value = 24'(vetoes);
-       ADDR_ID: local_value = 24'({REVISION, 8'(LANES)});
++      ADDR_ID: local_value = 24'({revision, 8'(LANES)});
        default: local_value = 24'd0;
      endcase
+   end
 diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
 --- a/rtl/cmt_peak_queue.sv
 +++ b/rtl/cmt_peak_queue.sv
@@ -915,10 +934,42 @@ diff -ruN a/rtl/cmt_pkg.sv b/rtl/cmt_pkg.sv
    localparam logic [7:0] ADDR_ID = 8'h7F;
  
    // reset values
-@@ -39,5 +40,6 @@
+@@ -33,11 +34,12 @@
+   localparam logic [7:0] RESET_TRIM = 8'd32;
+   localparam logic [8:0] RESET_MIN_HITS = 9'd16;
+   localparam logic [13:0] RESET_SPAN_MIN = 14'd4096;
+-  localparam logic [7:0] REVISION = 8'd1;
++  localparam logic [7:0] REVISION = 8'd2;
+ 
+   // fitter schedule
    localparam int FIT_WINDOW = 256;
    localparam int FIT_CYCLES = 1280;
    localparam int FIT_GUARD = 321;
 +  localparam int SEGMENTS = 16;
  
  endpackage
+diff -ruN a/rtl/cmt_revision.sv b/rtl/cmt_revision.sv
+--- a/rtl/cmt_revision.sv
++++ b/rtl/cmt_revision.sv
+@@ -0,0 +1,21 @@
++module cmt_revision #(
++  parameter logic [7:0] VALUE = 8'd0
++) (
++  output logic [7:0] value
++);
++
++  // One tie cell a bit, kept through synthesis and layout, so that a change
++  // of the metal layers alone can set any bit to the other level.
++  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
++    if (VALUE[bit_index]) begin : g_high
++      sg13g2_tiehi u_tie (
++        .L_HI(value[bit_index])
++      );
++    end else begin : g_low
++      sg13g2_tielo u_tie (
++        .L_LO(value[bit_index])
++      );
++    end
++  end
++
++endmodule

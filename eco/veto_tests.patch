@@ -118,7 +118,7 @@
  
  
  class Entry:
-@@ -120,8 +155,14 @@
+@@ -120,8 +155,16 @@
  
  
  class Model:
@@ -128,13 +128,15 @@
 +        self.veto = veto
 +        self.counter_names = dict(COUNTERS)
 +        self.fitter_settings = FITTER_SETTINGS
++        self.revision = 1
 +        if veto:
++            self.revision = 2
 +            self.counter_names[VETOES] = "vetoes"
 +            self.fitter_settings += ("veto_ratio",)
          self.now = -1
          self.offer = 0
          self.last_accept = -4
-@@ -151,10 +192,11 @@
+@@ -151,10 +194,11 @@
          self.cos = [0] * BINS
          self.sin = [0] * BINS
          self.settings = {name: value for name, width, value in SETTINGS.values()}
@@ -147,7 +149,7 @@
          self.banks = [[[0, 0, 0] for _ in range(512)] for _ in range(LANES)]
          self.peaks = [None] * LANES
          self.hit_times = []
-@@ -172,6 +214,8 @@
+@@ -172,6 +216,8 @@
          elif address in SETTINGS:
              name, width, reset = SETTINGS[address]
              self.settings[name] = value & ((1 << width) - 1)
@@ -156,7 +158,7 @@
  
      def read(self, address):
          if address < 0x40:
-@@ -179,12 +223,14 @@
+@@ -179,16 +225,18 @@
              return coefficients[address % 0x20] if address % 0x20 < BINS else 0
          if address in SETTINGS:
              return self.settings[SETTINGS[address][0]]
@@ -173,7 +175,12 @@
              self.samples.append((self.now + 1, name, self.slack))
              return self.counters[name]
          if address == 0x7F:
-@@ -255,7 +301,7 @@
+-            return 0x0100 + LANES
++            return (self.revision << 8) + LANES
+         return 0
+ 
+     def count(self, name):
+@@ -255,7 +303,7 @@
              tick = (data >> 9) & 0x3FFF
              charge = data & 0x1FF
              self.hit_count = (self.hit_count + 1) % (1 << 24)
@@ -182,7 +189,7 @@
              self.hit_times.append(edge)
              self.hit_edges.append(edge)
              self.vote(wire, tick, charge)
-@@ -279,7 +325,7 @@
+@@ -279,7 +327,7 @@
                  continue
              entry.end = end
              entry.fill = min(RING, end)
@@ -191,7 +198,7 @@
                  setattr(entry, name, self.settings[name])
              self.pending.append((edge + 13 + lane, entry))
          self.peaks = [None] * LANES
-@@ -320,6 +366,8 @@
+@@ -320,6 +368,8 @@
              # the window must still be in the ring when the last pass ends
              if bisect.bisect_right(self.hit_times, edge - 2) > fitting["limit"]:
                  self.fail("fit window overwritten before the fit ends")
@@ -200,7 +207,7 @@
          if fitting is not None and fitting["end"] <= edge:
              if fitting["record"] is None:
                  self.count("fit_rejects")
-@@ -365,9 +413,10 @@
+@@ -365,9 +415,10 @@
          hits = [self.ring[(entry.end - 1 - index) % RING] for index in range(window)]
          if None in hits:
              self.fail("window reads a ring address never written")
@@ -213,7 +220,7 @@
          self.trace.append((edge, "fit angle %d rho %d votes %d age %d window %d: %s %s" % (
              entry.angle, entry.rho, entry.votes, age, window,
              "record %016x" % record if record is not None else "reject", reason)))
-@@ -472,9 +521,10 @@
+@@ -472,9 +523,10 @@
  
  
  def main():
@@ -246,11 +253,13 @@
          super().word(kind, data)
  
      def take(self, edge, entry):
-@@ -377,7 +377,7 @@
+@@ -376,8 +376,8 @@
+     for answer in model.answers:
          check((answer >> 32) & 0xFFFFFF == 0, "readback: bits 55:32 set")
          answers.setdefault(answer >> 56, []).append(answer & 0xFFFFFFFF)
-     check(answers[ID] == [0x0100 + LANES] * len(answers[ID]), "readback: ID")
+-    check(answers[ID] == [0x0100 + LANES] * len(answers[ID]), "readback: ID")
 -    check(set(answers[VETO_RATIO]) == {0}, "readback: VETO_RATIO")
++    check(answers[ID] == [0x0200 + LANES] * len(answers[ID]), "readback: ID %s" % answers[ID])
 +    check(answers[VETO_RATIO] == [0, 0x81FF, 1, 1], "readback: VETO_RATIO %s" % answers[VETO_RATIO])
      check(answers[HITS][-1] == 10 and answers[SLICE][-1] == 3, "readback: counters")
      for address in unused:
@@ -727,7 +736,7 @@
 +    check(readings(model, VETO_RATIO) == wanted, "veto_readback: VETO_RATIO %s" % readings(model, VETO_RATIO))
 +    check(readings(model, VETOES) == [0, 0, 2, 0], "veto_readback: VETOES %s" % readings(model, VETOES))
 +    check(readings(model, FIT_REJECTS) == [2, 0], "veto_readback: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
-+    check(readings(model, ID)[0] == 0x0100 + LANES and not model.records, "veto_readback: ID or records")
++    check(readings(model, ID) == [0x0200 + LANES] and not model.records, "veto_readback: ID or records")
 +    return stim, model
 +
 +
@@ -940,6 +949,15 @@
    endtask
  
    // tagged readback traffic for the reset runs
+@@ -959,7 +1007,7 @@
+       8'h49: return 32'd32;
+       8'h4A: return 32'd16;
+       8'h4B: return 32'd4096;
+-      8'h7F: return 32'h0100 + LANES;
++      8'h7F: return 32'h0200 + LANES;
+       default: return 32'd0;
+     endcase
+   endfunction
 @@ -1180,6 +1228,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
