@@ -151,3 +151,13 @@ VIEW_FLAGS := -exit -no_splash -threads $(VIEW_THREADS)
 # run_views LOG: the step, the corner, the mode and the revision's folders come
 # from the environment
 run_views = PNR_THREADS=$(VIEW_THREADS) $(PNR) $(VIEW_FLAGS) -log $(1) flow/views.tcl > /dev/null || { tail -20 $(1); exit 1; }
+
+# the flow's timing of the last layout against the sign-off run in build/signoff
+.PHONY: correlation
+correlation: $(BUILD)/correlation/correlation.tsv
+
+$(BUILD)/correlation/correlation.tsv: $(LAST_DB) flow/correlation.tcl $(BUILD)/signoff/report.json
+	mkdir -p $(@D)
+	CORRELATION_DB=$(LAST_DB) CORRELATION_SPEF_SLOW=$(BUILD)/$(LAST_STAGE)/$(TOP)_slow.spef \
+	CORRELATION_SPEF_FAST=$(BUILD)/$(LAST_STAGE)/$(TOP)_fast.spef CORRELATION_SIGNOFF=$(BUILD)/signoff \
+	CORRELATION_OUT=$@ $(call run_pnr,flow/correlation.tcl,$(@D)/correlation.log)
