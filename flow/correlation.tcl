@@ -115,11 +115,12 @@ foreach {report property} {max_slew slew_max max_capacitance capacitance} {
       set pin [flow_pin $name]
       if {$property eq "capacitance"} {
         sta::with_output_to_variable report {
-          report_net -corner slow [get_full_name [get_nets -of_objects $pin]]
+          report_net -corner slow -digits 6 [get_full_name [get_nets -of_objects $pin]]
         }
-        if {![regexp {Total capacitance:\s*(\S+)} $report -> flow_value]} {
+        if {![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $report -> picofarads]} {
           error "no total capacitance in the report of the net at $name"
         }
+        set flow_value [format %.3f [expr {$picofarads * 1000}]]
       } else {
         set flow_value [format %.3f [get_property $pin $property]]
       }

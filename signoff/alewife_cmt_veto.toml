@@ -61,10 +61,10 @@ scheme = "qualified"
 from = ["u_link_out.storage"]
 reason = "FIFO words are read on link_clk only once the synchronized write pointer covers them."
 
-# The extra rules run on one core and are left out at a release of a block of
-# over 10,000 cells, as this one is; the main rules run in full.
+# The kit's extra rules run on every ordinary run (one core, about an hour for
+# this die); a release run of a block of over 10,000 cells leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # the final revision's own target: the ECO leaves every cell of the start where
 # it was (figure of the frozen check)
