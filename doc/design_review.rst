@@ -262,3 +262,96 @@ more, equality and ``Qtot = 0``), empty segments, the schedule with its
 write of the segment sums and their clear, the outcome and counters of every
 kind of fit, writes to ``VETO_RATIO`` around a marker, the reset values and
 the size arithmetic.
+
+Release 1.1 review
+------------------
+
+Release 1.1 was read as a hand-off. Each row gives what it left open, the
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``ID`` reads revision 1 in both revisions, so software can tell the
+       final revision only by writing ``VETO_RATIO`` and reading it back.
+     - serious
+     - The final revision reports revision 2, from one tie cell a bit that
+       synthesis and layout keep, so that a metal change can set it
+       (integration notes, Revision byte). The base revision's RTL is frozen
+       and keeps its folded revision 1.
+     - ``readback`` and ``reset_both`` in each revision, which compare every
+       ``ID`` answer with 0x0106 or 0x0206
+   * - H2
+     - Neither layout has spare cells, so a change after the base layers are
+       frozen is a full respin.
+     - serious
+     - 128 groups of fifteen spare cells in the base layout, denser in the
+       fitter region and beside the lanes, kept by the ECO (design plan,
+       Spare cells).
+     - Run 012: frozen check of the final revision (0 cells moved), scan
+       shift check with the spare flops on the chains
+   * - H3
+     - The flow's parasitics did not match sign-off's. The fix stage held
+       slew and capacitance margins and 0.15 ns of extra hold uncertainty
+       for a gap whose cause was open.
+     - serious
+     - The cause: the platform's RC script sets the cut resistances to a
+       tenth of the LEF's, and the flow read one SPEF for both corners where
+       sign-off scales the capacitance by 1.12 and 0.88. The flow now
+       extracts as sign-off does, and the margins are gone (design plan,
+       Parasitics and the fix stage).
+     - Run 012: correlation table of both revisions, before and after
+   * - H4
+     - No run record names the worst paths of the signed-off layouts.
+     - minor
+     - The release record gives sign-off's five worst setup and hold paths
+       of each revision, with what limits them.
+     - Run 012
+   * - H5
+     - The drive-1 clock gate of the fitter feeds its tree's root at about
+       0.3 ns against the flow's 0.2 ns target.
+     - minor
+     - Each gate's root buffer is placed beside the gate. The fix stage adds
+       repeaters on any clock net over the target, and the ECO builds its
+       clock trees on parts of at most 400 um.
+     - Run 012: the fix stage's report lists no clock net over 0.2 ns
+   * - H6
+     - The kit's extra DRC rules never ran on either layout.
+     - serious
+     - Every ordinary sign-off run includes them; a release run of a block
+       of this size leaves them out.
+     - Run 012
+   * - H7
+     - Why sign-off's RTL comparison failed a 1-bit unpacked array was not
+       established.
+     - minor
+     - Reproduced on a small module: synthesis, the equivalence tool and
+       both simulators agree; the comparison pairs element i of the
+       netlist with element N-1-i of the RTL for a 1-bit array of seven or
+       more entries. The design keeps the packed vector (README).
+     - Run 012
+   * - H8
+     - Mutant 101 of the final revision (``take`` held at 1 in the logic of
+       ``u_fitter.exceeded``) survives and no record names it.
+     - minor
+     - Shown to change no port under any input: ``exceeded`` is read only
+       in ``DIV_RESIDUAL`` and stored only in ``HOLD``, and both copies
+       clear it before they leave ``IDLE``. The design and the draw are
+       unchanged.
+     - Run 012: the argument; an induction proof of the invariant, run
+       outside the repository
+   * - H9
+     - The README's shift row gave shift setup only, while sign-off's
+       ``setup_slack_ns`` for the final revision was the shift mode's
+       recovery from the reset pin.
+     - minor
+     - Each README timing row gives the worst check of each mode as
+       sign-off names it.
+     - README, run 012

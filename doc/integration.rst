@@ -217,9 +217,10 @@ Every flop is on one of eight chains. Chain 7 holds every ``link_clk`` flop
 and shifts on ``link_clk``, and chains 0 to 6 share the ``core_clk`` flops.
 Both clocks must run during a shift, and both reset pins must be held high.
 The lengths below are those of the base revision's routed netlist, as the
-scan shift check traced them. The final revision's ECO puts its 718 new
-flops in front of a register of each core chain: 1,336 flops on chains 0 to
-3, 5 and 6, 1,335 on chain 4 and 89 on chain 7 (scan shift check, run 010).
+scan shift check traced them; each core chain includes the base revision's
+spare flops near it (see Spare cells). The final revision's ECO puts its 718
+new flops in front of a register of each core chain: 1,354 flops on chains 0
+to 2 and 4 to 6, 1,355 on chain 3 and 89 on chain 7 (run 012).
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +228,12 @@ flops in front of a register of each core chain: 1,336 flops on chains 0 to
    * - Chains
      - Clock
      - Flops on each chain
-   * - 0 to 4
+   * - 0 to 2
      - ``core_clk``
-     - 1,233
-   * - 5 and 6
+     - 1,251
+   * - 3 to 6
      - ``core_clk``
-     - 1,234
+     - 1,252
    * - 7
      - ``link_clk``
      - 89
@@ -329,3 +330,34 @@ to 0, and with it at 0 the final revision's records are identical to the
 base revision's, so a chip that never writes ``VETO_RATIO`` sees the same
 records from either revision. The rule and the counter ``VETOES`` (0x76) are
 specified in the interface specification, section Shower veto.
+
+Revision byte
+-------------
+
+``ID`` (0x7F) reads revision 1 in the base revision and 2 in the final
+revision, in bits [15:8]. In the final revision each bit of that byte is
+driven by a tie cell of its own, ``u_ingress.u_revision.g_bit[N].g_high.u_tie``
+(``sg13g2_tiehi``) for a 1 or ``u_ingress.u_revision.g_bit[N].g_low.u_tie``
+(``sg13g2_tielo``) for a 0, kept dont_touch through synthesis, the ECO and
+the fix stage. Revision 2 has a tiehi on bit 1 and tielos on bits 0 and 2 to
+7. A change of the metal layers alone sets bit N to the other level: cut the
+bit's net at its tie cell's output and join it, in Metal1 to Metal5, to the
+output of a tie cell of the other kind, for example a spare group's
+``spare_K_tie_high`` (one load) or ``spare_K_tie_low_2`` (seven loads), which
+stay within the fanout limit of eight with one load more. The base
+revision's RTL is frozen, and there the revision byte is folded into the
+read logic, so the base layout has no such cells.
+
+Spare cells
+-----------
+
+Both layouts hold the base revision's 128 spare groups of fifteen cells
+(``spare_K_*``; mix, pitch and places in the design plan, section Spare
+cells). Every input is tied low through the group's own tie cells, the flop's
+reset high, and every output is open. To use a spare gate, disconnect its
+inputs from the tie net and wire them, and its output, in the metal layers.
+The spare flop ``spare_K_flop`` is already on core_clk through a local leaf
+of the tree and on a core scan chain; a change that uses it rewires D (and
+RESET_B, to the local reset net, if it needs a reset) and keeps SCD, SCE and
+its place in the chain. The groups' places are in the hand-off DEF.
+

@@ -463,22 +463,27 @@ drives nothing is removed. The new cells start at the mean of their placed
 neighbours and are placed with the start's cells locked; the fitter's, and new
 cells on nets of macro pins that face the region, go into the region's
 whitespace; a new register that samples a macro output starts under that pin.
-The new registers get clock subtrees of their own, hung on the start's trees
-at the height that their number needs, and a reset subtree, and join the core
-scan chains in front of the nearest chain register. The tree builder keeps
-its buffers out of the exclusive region, so each new tree buffer is moved to
-the mean of its sinks, level by level, and joins the region when it lies
-inside. Repair works on the patch's nets alone, the nets whose pins changed
-are routed again, and fill follows. A last stage on the routed database
-(``flow/fix.tcl``) holds the nets at macro pins to 0.45 ns of slew and to
-their capacitance less 15%, because the router's extraction reads the long
-wires along the hit store's edge lighter than sign-off does, whose slow
-corner also takes the extracted capacitance times 1.12; and it repairs hold
-with 0.15 ns more hold uncertainty at the registers of the new clock
-subtrees, whose stages sign-off times slower than the router. Every placed
-cell stays locked in that stage. ``VETO_LAYOUT=full`` places
-and routes the final revision again on the base floorplan instead; that was
-release 1.0's layout (run 009). Run 010 gives the ECO's figures.
+The new registers of each clock source are split, by halving across their
+wider spread, into parts of at most 400 um, and each part gets a clock subtree
+of its own, hung on the start's tree at the height that its size needs; one
+tree for all the registers of a source ran its top nets over 1.5 mm, across
+the hit store. A reset subtree follows, and the new registers join the core
+scan chains in front of the nearest chain register. The tree builder keeps its
+buffers out of the exclusive region, so each new tree buffer is moved to the
+mean of its sinks, level by level, and joins the region when it lies inside.
+Repair works on the patch's nets alone, the nets whose pins changed are routed
+again, and fill follows. The spare cells of the base revision are start cells
+like any other and stay where they are. The fix stage (see Parasitics and the
+fix stage) then runs on the routed database as it does for the base revision.
+``VETO_LAYOUT=full`` places and routes the final revision again on the base
+floorplan instead; that was release 1.0's layout (run 009). Runs 010 and 012
+give the ECO's figures.
+
+The revision byte of ``ID`` comes from one tie cell a bit in the final
+revision (``cmt_revision``, kept by synthesis and by every layout stage), so
+that a change of the metal layers alone can set any bit to the other level
+(``doc/integration.rst``, Revision byte). The base revision's RTL is frozen,
+and there the byte is part of the read logic.
 
 Memories
 --------
@@ -547,7 +552,12 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``cmt_clock_gate``: one per lane
 (enabled while an entry waits or a fit or record is held) and one for the
 ingress configuration registers (enabled on a register write). The kit
 marks the cell dont_use and dont_touch with drive 1 only, so it is
-instantiated, never inferred, and the tree buffers after each gate.
+instantiated, never inferred, and the tree buffers after each gate. Each
+gate's root buffer is placed beside the gate after the tree is built, so that
+the drive-1 output sees one buffer input and a short wire. The tree builder
+keeps its buffers out of the exclusive fitter region, which left the fitter's
+root buffer 240 um from its gate and the gate's output at 0.29 ns against the
+flow's 0.2 ns target (release 1.1); beside the gate it is 0.08 ns (run 012).
 ``scan_en`` is the test enable of every gate.
 
 The core_clk tree starts at the south-edge pin between the two southern bank
@@ -738,6 +748,49 @@ Placement
 Tied inputs share tie cells, eight loads a cell. ``test_mode`` and
 ``scan_en`` get buffer trees.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fix after the base layers are frozen be made in the metal
+layers alone. They are added after the timing-driven global placement
+(``flow/spares.tcl``), in groups of fifteen cells chosen from the cells that
+the design uses most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells a group
+     - Use
+   * - 2 ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - inversions and small gates
+   * - ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - the and-or shapes that most of the logic maps to
+   * - ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``
+     - a select and an adder bit of the lanes' read-modify-write
+   * - ``sg13g2_buf_4``
+     - a repeater or a stronger driver
+   * - ``sg13g2_sdfrbpq_1``
+     - a register with reset and scan
+   * - three ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - the group's tied inputs, eight loads a tie cell
+
+Every input is tied low, except the flop's reset, which is tied high, and
+every output is open. The logic cells, the tie cells and their nets are
+dont_touch, so repair leaves them alone. The flop is left free because the
+tree builder stops at a dont_touch register; it hangs on core_clk before the
+tree is built, so the tree reaches it on a local leaf, and the stitch puts it
+on a core scan chain, where it is tested like any register.
+
+Groups stand on a square grid of 200 um pitch over the rows outside the
+fitter region, on a 100 um grid inside the region, where the veto and any
+later change of the fitter land, and four beside each lane's logic, at the
+lane's mean cell position moved out 30 um steps along each diagonal until a
+row is found. A place must lie on a row, 40 um from the row's end and clear of
+every macro's halo. The base revision gets 128 groups (48 on the grid, 60 in
+the region, 20 at the lanes): 1,920 cells of 26,940 um2, 2.8% of the placed
+cell area and 1.4% of the fitter region's area. The final revision's ECO keeps
+them in place. The picture of the placed layout shows them in yellow.
+
 Fitter region
 ~~~~~~~~~~~~~
 
@@ -787,3 +840,40 @@ and the grid's stripes end on the obstructions, so no shape of the block lies
 past the L. The ``cand_`` pins touch the vertical edge from inside. The
 floorplan check reads every shape of the final GDS and fails on any that
 reaches past the notch edges.
+
+Parasitics and the fix stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout with the kit's RC rules and the cut
+resistances of the technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1
+4 ohm, TopVia2 2.2 ohm), and times the slow corner with 1.12 and the fast
+corner with 0.88 times the extracted capacitance. The flow platform's RC
+script gives Via1 to Via4 2 ohm and the top vias a tenth of the LEF's value,
+and the flow read one SPEF for both corners. With that, the flow timed a stage
+of many vias (a clock subtree, a long wire at a macro pin) 20 to 50 ps faster
+than sign-off, read 0.19 ns of slew where sign-off read 0.33 ns, and was up to
+0.14 ns optimistic on the final revision's worst hold endpoints (release 1.1,
+run 012's correlation table).
+
+Every stage now sets the cut layers back to the LEF's resistance after the RC
+script (``flow/rc.tcl``), for the estimates and for extraction, and each
+routed stage extracts once and reads a SPEF for each corner with the
+capacitance scaled as sign-off scales it (``write_corner_parasitics`` in
+``flow/settings_backend.tcl``). The flow's slew and capacitance at sign-off's
+worst pins then agree with sign-off's within 2%, and its hold slack at the 20
+worst hold endpoints lies 18 to 27 ps below sign-off's, on the safe side. Its
+setup slack lies 0.27 to 0.36 ns below sign-off's on average, because the
+router applies the derates to the common clock path that sign-off removes;
+that gap is left as margin.
+
+The fix stage (``flow/fix.tcl``) runs on the routed database of both
+revisions, in two rounds, each ending in extraction, because a repair's new
+wires are judged only once they are routed. A round adds repeaters a reach of
+350 um apart on any clock net over the flow's 0.2 ns clock slew target (a
+larger driver where all loads are within reach), repairs slew and capacitance
+on the nets at macro pins at the Liberty limits, repairs hold at the fast
+corner, and routes the changes, with every placed cell locked. The margins
+that release 1.1 kept there (0.45 ns of slew, 15% of capacitance and 0.15 ns of
+extra hold uncertainty at the ECO's new clock subtrees) covered the
+parasitics gap above and are gone.
+
