@@ -24,6 +24,7 @@ read_spef -corner slow $::env(CORRELATION_SPEF_SLOW)
 read_spef -corner fast $::env(CORRELATION_SPEF_FAST)
 set signoff_timing $::env(CORRELATION_SIGNOFF)/timing/func
 set out [open $::env(CORRELATION_OUT) w]
+puts $out "# written by flow/correlation.tcl (make correlation) from $::env(CORRELATION_DB) and the sign-off run in $::env(CORRELATION_SIGNOFF)"
 
 proc signoff_rows {corner kind} {
   set rows {}
@@ -114,10 +115,10 @@ foreach {report property} {max_slew slew_max max_capacitance capacitance} {
     if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit value slack]} {
       set pin [flow_pin $name]
       if {$property eq "capacitance"} {
-        sta::with_output_to_variable report {
+        sta::with_output_to_variable net_report {
           report_net -corner slow -digits 6 [get_full_name [get_nets -of_objects $pin]]
         }
-        if {![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $report -> picofarads]} {
+        if {![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $net_report -> picofarads]} {
           error "no total capacitance in the report of the net at $name"
         }
         set flow_value [format %.3f [expr {$picofarads * 1000}]]
