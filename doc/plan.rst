@@ -557,7 +557,8 @@ gate's root buffer is placed beside the gate after the tree is built, so that
 the drive-1 output sees one buffer input and a short wire. The tree builder
 keeps its buffers out of the exclusive fitter region, which left the fitter's
 root buffer 240 um from its gate and the gate's output at 0.29 ns against the
-flow's 0.2 ns target (release 1.1); beside the gate it is 0.08 ns (run 012).
+flow's 0.2 ns target (release 1.1); beside the gate it is 0.14 ns at the
+slow corner, as for the other gates (run 012).
 ``scan_en`` is the test enable of every gate.
 
 The core_clk tree starts at the south-edge pin between the two southern bank

@@ -158,9 +158,30 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 59,552
      - 1,067,219
+   * - 012 base revision with spares, clean checkout, release
+     - e230e37
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.388 / met
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 54,648
+     - 998,778
+   * - 012 final revision (ECO), clean checkout, release
+     - e230e37
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +0.638 / met
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 61,545
+     - 1,107,189
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
-``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``. ``signoff.csv`` is written by the sign-off command's
+``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``; ``correlation/`` holds the flow
+against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

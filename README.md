@@ -18,44 +18,50 @@ Shower veto).
 
 <img src="runs/images/alewife_cmt_veto_route.png" width="280" alt="routed layout of the final revision">
 
-Release 1.1 is tagged `release-1.1`; its design and flow are those of commit
-`96efe8f`, and it is the hand-off. Its
-final revision is an ECO on the base revision's routed database: the base
-revision's cells stay where they are and the veto goes into the fitter
-region's whitespace. Both revisions give SIGNOFF PASS from a clean checkout
-with one `make signoff`, and then with `--release` (run 011), with the kit's
-extra DRC rules and the density rules not run. Release 1.0 (tag
-`release-1.0`, commit `d366d4f`) placed and routed the final revision again
-on the base floorplan and listed nine registers as retimed; release 1.1
-replaces it.
+Release 1.2 is tagged `release-1.2`; its design and flow are those of commit
+`e230e37`, and it is the hand-off. The base layout carries spare cells,
+the final revision reports revision 2 in `ID`, and the flow extracts its
+parasitics as sign-off does, so no stage keeps a margin for the difference.
+The final revision is an ECO on the base revision's routed database: the
+base revision's cells, spares included, stay where they are and the veto goes
+into the fitter region's whitespace. Both revisions give SIGNOFF PASS from a
+clean checkout with one `make signoff`, the kit's extra DRC rules included,
+and then with `--release` (run 012). Release 1.1 (tag `release-1.1`) and
+release 1.0 (tag `release-1.0`) are replaced; run 011 and run 009 record them.
 
 ## Targets and results
 
-Figures come from run 011: both revisions built and signed off from a clean
-clone of commit `96efe8f` with one `make signoff`. A row that names
-another source gives it.
+Figures come from run 012: both revisions built and signed off from a clean
+clone of commit `e230e37` with one `make signoff`. Each timing row gives
+the worst check of one mode and corner as sign-off's report names it (figure
+`setup_slack_func_slow_1p08V_125C_ns` and so on). A row that names another
+source gives it.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns), slow corner with 5% OCV | setup WNS +1.795 ns | setup WNS +1.181 ns | run 011 |
-| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | run 011 |
-| Hold | no violation at any corner | +0.098 ns worst (fast corner) | +0.019 ns worst (fast corner) | run 011 |
-| Scan shift | 25 MHz | setup +2.669 ns | setup +2.502 ns | run 011 |
-| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | run 011 |
+| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.388 ns, fitter multiplier | setup +0.638 ns, queue's veto-ratio copies | run 012, `setup_slack_func_slow_1p08V_125C_ns` |
+| Hold, func mode | no violation at any corner | +0.101 ns (fast corner, a scan path) | +0.056 ns (fast corner, a scan path) | run 012, `hold_slack_func_fast_1p32V_m40C_ns` |
+| Shift mode, slow corner | 25 MHz | +1.683 ns, recovery from `core_rst_n` (worst setup path +20.46 ns) | +0.799 ns, recovery from `core_rst_n` | run 012, `setup_slack_shift_slow_1p08V_125C_ns` |
+| Hold, shift mode | no violation at any corner | +0.101 ns (fast corner) | +0.056 ns (fast corner) | run 012, `hold_slack_shift_fast_1p32V_m40C_ns` |
+| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | run 012 |
+| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | run 012 |
 | Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | `make latency-check`, `make veto-latency-check` |
-| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 52,255 placed | 48,550 synthesized, 59,552 placed | run 011 |
-| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | run 011 |
-| Utilization over the L | 50% on the base netlist | 50.9% placed | 54.6% placed | `make floorplan-check`, `make veto-floorplan-check` |
-| Fitter region | beside the notch, whitespace for the veto | 40.1% of 642,842 um2 | 54.4% of 642,842 um2 | `make floorplan-check`, `make veto-floorplan-check` |
+| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 54,648 placed | 48,497 synthesized, 61,545 placed | run 012 |
+| Spare cells | | 128 groups, 1,920 cells, 26,940 um2 (2.8% of the cell area) | the same cells, in place | run 012 |
+| Revision in `ID` | | 1 (0x0106) | 2 (0x0206), one tie cell a bit | `readback`, `reset_both` |
+| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | run 012 |
+| Utilization over the L | 50% on the base netlist | 51.7% placed | 55.6% placed | `make floorplan-check`, `make veto-floorplan-check` |
+| Fitter region | beside the notch, whitespace for the veto | 42.1% of 642,842 um2 | 55.9% of 642,842 um2 | `make floorplan-check`, `make veto-floorplan-check` |
 | Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | `make signoff` |
-| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | run 011 (frozen check) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | run 011 |
-| Static IR drop | 3% per rail | 0.105% (1.27 mV) | 0.106% (1.27 mV) | run 011 |
-| Power | | 82.0 mW on the workload run | 85.3 mW on the workload run, veto on | run 011 |
-| DRC, LVS, antenna | clean | 0, clean, 0 (main DRC rules) | 0, clean, 0 (main DRC rules) | run 011 |
-| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 011 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release) | SIGNOFF PASS (release) | run 011 |
-| ECO | the base revision's placement kept outside the change | | 12,646 cells added, 5,349 removed, 0 moved, 0 resized; 21,974 nets rerouted | run 011 (frozen check) |
+| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | run 012 (frozen check) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | run 012 |
+| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | every clock net within the target; 71.9 ps | every clock net within the target; 85.3 ps | fix stage report, run 012 |
+| Static IR drop | 3% per rail | 0.117% (1.41 mV) | 0.133% (1.59 mV) | run 012 |
+| Power | | 83.9 mW on the workload run | 88.4 mW on the workload run, veto on | run 012 |
+| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | run 012 |
+| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 012 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, ordinary and release | SIGNOFF PASS, ordinary and release | run 012 |
+| ECO | the base revision's placement kept outside the change | | 12,647 cells added, 5,750 removed, 0 moved, 0 resized; 22,288 nets rerouted | run 012 (frozen check) |
 
 ## Layout of the repository
 
@@ -92,10 +98,13 @@ with a line `N passed, N failed`.
 `make signoff` rebuilds both revisions from the sources to GDS, runs the scan
 shift, four-state reset, floorplan, notch and TopMetal2 checks on each routed
 layout, writes the hand-off views and runs the sign-off command on
-`signoff/alewife_cmt.toml` and then on `signoff/alewife_cmt_veto.toml`.
-`SIGNOFF_FLAGS=--release` applies the release bars. Any target of the final
+`signoff/alewife_cmt.toml` and then on `signoff/alewife_cmt_veto.toml`,
+the kit's extra DRC rules included; on an empty `build/` it took 139 minutes
+(run 012). `SIGNOFF_FLAGS=--release` applies the release bars, which leave
+the extra rules out. `make correlation` and `make veto-correlation` then
+compare the flow's timing of each layout with sign-off's. Any target of the final
 revision is `make veto-TARGET` (for example `veto-route`, `veto-views-veto`);
-its layout is the ECO on the base revision's routed database (`VETO_LAYOUT=full`
+its layout is the ECO on the base revision's fixed database (`VETO_LAYOUT=full`
 places and routes it again on the base floorplan instead);
 its sources are the base sources with `eco/*.patch` applied, in
 `build/veto/src`. `make views` writes the hand-off views of both revisions
@@ -104,23 +113,35 @@ writes into `build/` and reruns only when its inputs' content changes.
 
 ## Open items
 
-- The final revision's worst hold slack is +0.019 ns at the fast corner. It
-  rests on 0.15 ns of extra hold uncertainty that the fix stage gives the
-  registers of the ECO's new clock subtrees, because sign-off times those
-  subtrees' stages 20 to 50 ps slower than the router does; the cause of that
-  gap is open (run 010).
-- Why sign-off's RTL comparison failed the queue's DROP copies while they
-  were a 1-bit unpacked array is not established; as a packed vector they
-  pass (run 010).
-- Not run in sign-off: the kit's extra DRC rules (a release of a block over
-  10,000 cells leaves them out) and the density rules; metal fill is left to
-  the chip (TopMetal1 covers about 4.4% against a minimum of 25%).
-- The flow's own clock slew target of 0.2 ns is missed at the fitter's clock
-  gate output (about 0.3 ns, a drive-1 cell feeding its tree's root); the
-  sign-off's clock checks pass at the Liberty limits.
-- Three mutants survive that no test can tell from the design (run 007).
-- The equivalence of each final netlist with its RTL rests on random runs for
-  316 registers (the lanes' `product_tick` bits).
+- The final revision's worst setup slack is +0.638 ns (func, slow corner),
+  against +1.181 ns in release 1.1. The path runs from the queue's entry
+  count into the new `queue_veto_ratio` copies, through a drive-1 buffer
+  and inverter of the ECO's patch that take 0.9 ns each; upsizing them in
+  the ECO's repair is the next step (run 012, Worst paths).
+- The reset nets of the final revision's new registers run through a chain
+  of about thirty repair buffers from the reset synchronizer; recovery still
+  meets with +1.537 ns in func mode and +0.799 ns from the reset pin in shift
+  mode (run 012).
+- The flow's setup slack lies about 0.3 ns below sign-off's, because the
+  router applies the derates to the common clock path that sign-off
+  removes; that gap is left as margin (run 012, Parasitics).
+- Not run: the kit's density rules; metal fill is left to the chip
+  (TopMetal1 covers about 4.4% against a minimum of 25%). A release run
+  leaves out the extra DRC rules, which the ordinary run of the same
+  commit passed.
+- Sign-off's RTL comparison pairs element i of a 1-bit unpacked array of
+  seven or more entries in the netlist with element N-1-i of the RTL and
+  fails it, while synthesis, the equivalence tool and both simulators agree.
+  The small case (run 012) is an eight-entry `logic entry_flag [8]` shifted
+  toward entry 0 beside a multiplier. The design declares such arrays packed.
+- The base revision's RTL is frozen, so its revision byte is part of the
+  read logic and only the final revision's can be changed in metal.
+- Three mutants survive in the base revision's draw and four in the final
+  revision's (the same three statements and mutant 101); no input tells
+  them from the design (runs 007 and 012).
+- Sign-off's RTL comparison rests on random runs for 317 of 28,383 compare
+  points in the base revision and 348 of 30,537 in the final revision (the
+  lanes' `product_tick` bits and others behind the multipliers).
 - The hand-off LEF marks the L as its OVERLAP shape and puts every
   obstruction inside the L, but does not mark the notch itself as an
   obstruction: the notch holds the link macro, and an obstruction there
