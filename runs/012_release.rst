@@ -120,9 +120,10 @@ Both builds' worst setup path is the fitter multiplier's, from
 ``multiplier`` into ``product[45]``, 40 stages. With the spares its data
 path takes 6.72 ns against 6.12 ns, while its clock arrivals move by less
 than 0.06 ns. The spares enter after the timing-driven global placement,
-and the groups in the fitter region (100 um apart, about 35 um wide) push
-the placed logic aside when they are legalized, up to 14 um, which spreads
-the multiplier's cone. The slack stays positive; adding the groups as fixed
+and legalizing them moved placed cells by up to 14 um (a trial on the placed
+database). That the groups in the fitter region (100 um apart, about 35 um
+wide) spread the multiplier's cone this way is the likely cause; it was not
+traced cell by cell. The slack stays positive; adding the groups as fixed
 cells before the timing-driven placement, so that it places the logic around
 them, is the next step.
 
@@ -304,7 +305,13 @@ final DEF and GDS (0 shapes past the notch edges). Verdicts::
   PASS  drc          3 of 3 items passed, 2755 s     (base: 862 rules, main and extra, 0 markers)
   PASS  drc          3 of 3 items passed, 3378 s     (final: 862 rules, 0 markers)
 
-RELEASE_VERDICTS
+The sign-off command then ran with ``--release`` on each configuration in
+the same clone (17 and 21 minutes); a release of over 10,000 cells leaves
+the extra rules out, as its note says::
+
+  SIGNOFF PASS alewife_cmt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS alewife_cmt_veto: 31 passed; not applicable: rebuilt, levels, faults
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 .. list-table::
    :header-rows: 1

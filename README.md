@@ -117,7 +117,13 @@ writes into `build/` and reruns only when its inputs' content changes.
   against +1.181 ns in release 1.1. The path runs from the queue's entry
   count into the new `queue_veto_ratio` copies, through a drive-1 buffer
   and inverter of the ECO's patch that take 0.9 ns each; upsizing them in
-  the ECO's repair is the next step (run 012, Worst paths).
+  the ECO's repair is the next step (run 012, Worst paths). One patch net,
+  `eco_2716_Y`, runs 890 um from a drive-1 gate and reaches 2.29 ns of
+  transition against its pin's 2.51 ns limit.
+- The spares cost the base revision 0.51 ns of setup on the fitter
+  multiplier (+1.898 ns without them, same flow), most likely because they
+  are legalized into the placed logic after the timing-driven placement
+  (run 012, Spare cells).
 - The reset nets of the final revision's new registers run through a chain
   of about thirty repair buffers from the reset synchronizer; recovery still
   meets with +1.537 ns in func mode and +0.799 ns from the reset pin in shift
