@@ -362,6 +362,9 @@ $(VETO_SOURCES)/applied: $(STAMPS)/veto_sources.sha256
 	cd $(VETO_SOURCES) && for generator in $(VETO_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
 	sha256sum $(VETO_PATCHES) > $@
 
+# formal proof that mutant 101 of the final revision equals the design
+include proofs/proofs.mk
+
 # any target of the final revision: make veto-route, veto-bench, veto-views
 veto-%: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST)
 	$(VETO_MAKE) $*
