@@ -143,7 +143,7 @@ ci:
 # the whole sign-off of both revisions, one after the other; SIGNOFF_FLAGS adds
 # the command's options, such as --release or --record
 SIGNOFF_FLAGS :=
-signoff: signoff-base signoff-veto
+signoff: signoff-base signoff-veto signoff-r3
 
 # the sign-off of the revision that BUILD and CONFIG name, and the own scripts on
 # its routed netlist and final layout
@@ -337,7 +337,7 @@ include views.mk
 # sources, built by the same rules in a build folder of its own
 VETO_BUILD := build/veto
 VETO_SOURCES := $(VETO_BUILD)/src
-VETO_PATCHES := $(sort $(wildcard eco/*.patch))
+VETO_PATCHES := eco/veto_rtl.patch eco/veto_tests.patch
 VETO_COPIED := rtl tb model tests
 # the final revision's layout: the ECO on the base revision's routed database;
 # VETO_LAYOUT=full places and routes it again on the base floorplan instead
@@ -379,3 +379,40 @@ CI_STEPS += veto-bench
 # the frozen outline and pins are compared with the base revision's final layout
 signoff-veto: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
 	$(VETO_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# revision 3: a change of the metal layers alone on the final revision's
+# routed database, with its RTL and tests as patches on the final revision's
+R3_BUILD := build/r3
+R3_SOURCES := $(R3_BUILD)/src
+R3_PATCHES := $(VETO_PATCHES) eco/r3_rtl.patch eco/r3_tests.patch
+R3_CASE_GENERATORS := $(VETO_CASE_GENERATORS) model/gen_r3_cases.py
+R3_MAKE = $(MAKE) --no-print-directory BUILD=$(R3_BUILD) DESIGN_JSON=design_r3.json CONFIG=signoff/$(TOP)_r3.toml \
+  REVISION=r3 LAYOUT=metal LAST_STAGE=route
+
+.PHONY: r3-sources signoff-r3 r3-bench r3-sim r3-synth
+
+r3-sources: $(R3_SOURCES)/applied
+
+$(STAMPS)/r3_sources.sha256: $(R3_PATCHES) $(shell find $(VETO_COPIED) -type f) FORCE
+	$(call stamp,$(VETO_COPIED) $(R3_CASE_GENERATORS))
+
+$(R3_SOURCES)/applied: $(STAMPS)/r3_sources.sha256
+	rm -rf $(R3_SOURCES) && mkdir -p $(R3_SOURCES)
+	cp -r $(VETO_COPIED) $(R3_SOURCES)/
+	for patch in $(R3_PATCHES); do patch -p1 -s -N -d $(R3_SOURCES) < $$patch || exit 1; done
+	cd $(R3_SOURCES) && for generator in $(R3_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
+	sha256sum $(R3_PATCHES) > $@
+
+# any target of revision 3; its layout starts from the final revision's
+r3-%: $(R3_SOURCES)/applied
+	$(MAKE) --no-print-directory veto-final
+	$(R3_MAKE) $*
+
+r3-bench r3-sim r3-synth: $(R3_SOURCES)/applied
+	$(R3_MAKE) $(@:r3-%=%)
+
+CI_STEPS += r3-bench
+
+signoff-r3: $(R3_SOURCES)/applied
+	$(MAKE) --no-print-directory veto-final
+	$(R3_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

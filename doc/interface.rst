@@ -263,7 +263,8 @@ on write and read as 0.
      - 16
      - 0
      - RO
-     - Fits that ended without a record (saturates)
+     - Fits that failed a line or the span check (saturates). Revision 2
+       also counts each candidate that the veto drops (see `Shower veto`_)
    * - 0x75
      - ``RECORDS``
      - 16
@@ -276,14 +277,17 @@ on write and read as 0.
      - 0
      - RO
      - Candidates whose segment spread exceeded the ratio, sent or dropped
-       (saturates). Final revision only: the base revision reads 0
+       (saturates). A dropped candidate counts here alone from revision 3.
+       The base revision reads 0
    * - 0x7F
      - ``ID``
      - 16
-     - 0x0100 + LANES (base), 0x0200 + LANES (final)
+     - 0x0100 + LANES (base), 0x0200 + LANES (final), 0x0300 + LANES
+       (revision 3)
      - RO
      - Revision [15:8]: 1 in the base revision, 2 in the final revision,
-       which has the shower veto. LANES [7:0]
+       which adds the shower veto, and 3 in revision 3, which changes the
+       counting of dropped candidates. LANES [7:0]
 
 Coefficients read back as their 16 bits with zeros above, not sign-extended.
 Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
@@ -410,8 +414,9 @@ started fit reads an intact window, whatever backpressure or stall came
 before it.
 
 A fit lasts exactly 1,280 cycles from its take to the edge at which its
-record is offered to the output FIFO. A fit that ends without a record is
-counted in ``FIT_REJECTS`` at that same point. At one hit every 4 cycles a
+record is offered to the output FIFO. A fit that fails a line or the span
+check ends without a record and is counted in ``FIT_REJECTS`` at that same
+point (a candidate that the veto drops is counted as `Shower veto`_ says). At one hit every 4 cycles a
 marker's batch therefore gets two fits: the first starts at an age of a few
 hits, the second at about 325, and the third would start at about 645,
 above the limit of 447, so it and the rest of the batch are dropped.
@@ -490,11 +495,13 @@ Track record
 Shower veto
 ~~~~~~~~~~~
 
-The final revision rejects candidates whose charge is bunched along the
-track, as in an electromagnetic shower. The fit divides the span of the kept
-hits into 16 segments, sums the charge in each, and compares the largest
-segment sum with the mean. The base revision has no veto. Its ``flags`` are
-always 0, ``VETO_RATIO`` reads 0 and ``VETOES`` is an unused address.
+The final revision (revision 2) and revision 3 reject candidates whose
+charge is bunched along the track, as in an electromagnetic shower. The fit
+divides the span of the kept hits into 16 segments, sums the charge in each,
+and compares the largest segment sum with the mean. The two revisions judge
+the spread in the same way and differ only in how ``FIT_REJECTS`` counts a
+dropped candidate. The base revision has no veto. Its ``flags`` are always 0,
+``VETO_RATIO`` reads 0 and ``VETOES`` is an unused address.
 
 ``RATIO`` and ``DROP`` are the fields of ``VETO_RATIO``, which the core reset
 clears to 0 and a read returns as stored. Like the other fitter settings,
@@ -547,23 +554,51 @@ For example, a span of 4,500 ticks gives ``K = 232``, and a kept hit at
 
 ``flags[0]`` is 1 when the candidate's ``RATIO`` is not 0, and ``flags[1]``
 is 1 when its spread was exceeded, so 10 never occurs. With ``DROP = 1`` a
-candidate whose spread is exceeded sends no record. Its fit ends without a
-record and is counted in ``FIT_REJECTS``.
+candidate whose spread is exceeded sends no record. In revision 3 it is
+counted in ``VETOES`` alone. In revision 2 its fit is also counted in
+``FIT_REJECTS``, as a fit that ended without a record.
 
-``VETOES`` counts each fit whose spread was exceeded, whether its record was
-sent or dropped. It counts at the edge at which the fit ends, 1,280 cycles
-after the take, which is the edge at which the record is offered or
-``FIT_REJECTS`` counts. Like ``FIT_REJECTS`` it saturates at 65,535 and is
+Each fit that is started counts as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - Record
+     - ``FIT_REJECTS``
+     - ``VETOES``
+   * - Fails a line or the span check
+     - none
+     - +1
+     - 0
+   * - Spread not exceeded, or ``RATIO = 0``
+     - sent
+     - 0
+     - 0
+   * - Spread exceeded, ``DROP = 0``
+     - sent, ``flags`` 11
+     - 0
+     - +1
+   * - Spread exceeded, ``DROP = 1``
+     - none
+     - 0 in revision 3, +1 in revision 2
+     - +1
+
+``VETOES`` counts at the edge at which the fit ends, 1,280 cycles after the
+take, which is the edge at which a record is offered or a failed fit counts
+in ``FIT_REJECTS``. Like ``FIT_REJECTS`` it saturates at 65,535 and is
 cleared by the core reset. A fit that fails a line or the span check counts
-in ``FIT_REJECTS`` alone, however its charge lies. This includes a fit whose
-pass 2 keeps no hit, since ``n2 = 0`` gives ``D = 0`` for line 2. An entry
-removed at its take (``FIT_DROPS``) is not fitted and never counts. The fit
-keeps its length, so records, takes and counters keep the timing of the
-base revision.
+in ``FIT_REJECTS`` alone, however its charge lies. A line fails with too few
+hits or with ``D <= 0``, which includes a fit whose pass 2 keeps no hit,
+since ``n2 = 0`` gives ``D = 0`` for line 2. An entry removed at its take
+(``FIT_DROPS``) is not fitted and never counts. The fit keeps its length, so
+records, takes and counters keep the timing of the base revision.
 
 With ``RATIO = 0``, its reset value, the final revision gives the same
 records, answers, counters and port timing as the base revision. Only the
-answer to a read of ``ID`` differs, in its revision byte.
+answer to a read of ``ID`` differs, in its revision byte. Revision 3 gives
+the same as revision 2 whenever no candidate is dropped, that is with
+``DROP = 0`` or ``RATIO = 0``, apart from ``ID``.
 
 Segment lengths
   Segment ``s`` starts at the offset ``u - umin = ceil(s x 2^16 / K)``, so
