@@ -81,7 +81,8 @@ proc share_ties {limit} {
   set masters [dict create]
   foreach tie [$block getInsts] {
     set master [$tie getMaster]
-    if {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
+    # spare groups keep their own ties
+    if {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]] || [string match spare_* [$tie getName]]} {
       continue
     }
     dict set masters [$master getName] $master
@@ -139,6 +140,12 @@ proc share_ties {limit} {
 
 share_ties $tie_fanout
 
+# spares are fixed before the timing-driven pass, so that it and repair place the logic round
+# them; SKIP_SPARES=1 leaves them out, to measure what they cost
+if {!([info exists ::env(SKIP_SPARES)] && $::env(SKIP_SPARES))} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # timing-driven pass from those places: without it a lane's multiplier stays in the band
 # above its upper bank, a wire of about 0.9 ns round the bank from its input register.
 # Its repair may put inverter pairs on flop outputs, so the chains are stitched after it.
@@ -146,9 +153,6 @@ global_placement -density $place_density -timing_driven -incremental
 
 # the tied flops have moved, so the groups are formed again
 puts "tie cells: [share_ties $tie_fanout]"
-
-# spares before the stitch, so that their flops join the chains
-source [file join [file dirname [info script]] spares.tcl]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
