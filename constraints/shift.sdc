@@ -28,6 +28,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# data transition
+# The kit's slow tables step from 1.263 ns straight to their last point at
+# 2.51 ns, so a delay beyond the step is a coarse extrapolation. 1.25 ns keeps
+# every lookup in the finer part of the tables, a seventh of the core period.
+set_max_transition 1.25 [current_design]
+
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -6,6 +6,11 @@ synth = "build/synth/alewife_cmt.v"
 def = "build/final/alewife_cmt.def"
 gds = "build/final/alewife_cmt.gds"
 
+# the constraints' data transition limit at every corner (design plan, Data
+# transition), judged by sign-off beside the kit's own limits
+[timing]
+max_slew_ns = 1.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

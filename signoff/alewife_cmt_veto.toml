@@ -15,6 +15,11 @@ start = "build/final/alewife_cmt.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 reason = "The veto changes the ingress, the queue and the fitter: the ECO adds the new logic and registers, removes the logic that the change leaves driving nothing, adds clock and repair buffers and reroutes the nets whose pins changed. Netlist, logic, clock tree and placement therefore differ by design (the removed cells count as changes of placement, the new registers as changes of the clock tree); the start's cells are locked while the new cells are placed. Outline, pin shapes, pin order and ports are those of the base revision."
 
+# the constraints' data transition limit at every corner (design plan, Data
+# transition), judged by sign-off beside the kit's own limits
+[timing]
+max_slew_ns = 1.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
