@@ -467,12 +467,22 @@ The new registers of each clock source are split, by halving across their
 wider spread, into parts of at most 400 um, and each part gets a clock subtree
 of its own, hung on the start's tree at the height that its size needs; one
 tree for all the registers of a source ran its top nets over 1.5 mm, across
-the hit store. A reset subtree follows, and the new registers join the core
-scan chains in front of the nearest chain register. The tree builder keeps its
+the hit store. The new registers' reset is a tree of its own: halving by place
+into parts of at most eight registers and 400 um, one ``sg13g2_buf_4`` a part,
+level by level up to one ``sg13g2_buf_8`` beside the driver of the start's
+reset tree after the synchronizer's test mux, where it is entered. Repair keeps
+its hands off that tree; left to repair, a single reset net for all 718 new
+registers became a chain of about thirty buffers. The new registers join the
+core scan chains in front of the nearest chain register. The tree builder keeps its
 buffers out of the exclusive region, so each new tree buffer is moved to the
 mean of its sinks, level by level, and joins the region when it lies inside.
-Repair works on the patch's nets alone, the nets whose pins changed are routed
-again, and fill follows. The spare cells of the base revision are start cells
+The patch's cones are placed by the timing-driven placer with the start's
+cells locked. Repair works on the patch's cells and nets alone, for setup up
+to a slack of 1.4 ns (the base revision's own), since nothing else may change;
+the nets whose pins changed are routed again, and fill follows. Placement
+estimates read the patch's long nets short, so the fix stage repairs the
+patch's setup once more on the routed wires, again with the start's cells
+held (its list of patch cells comes from the ECO). The spare cells of the base revision are start cells
 like any other and stay where they are. The fix stage (see Parasitics and the
 fix stage) then runs on the routed database as it does for the base revision.
 ``VETO_LAYOUT=full`` places and routes the final revision again on the base
@@ -484,6 +494,31 @@ revision (``cmt_revision``, kept by synthesis and by every layout stage), so
 that a change of the metal layers alone can set any bit to the other level
 (``doc/integration.rst``, Revision byte). The base revision's RTL is frozen,
 and there the byte is part of the read logic.
+
+Revision 3
+----------
+
+Revision 3 changes two things that software sees, in the metal layers of the
+final revision alone: with ``DROP`` set, a candidate whose spread is exceeded
+counts in ``VETOES`` only and no longer in ``FIT_REJECTS``, and ``ID`` reads
+revision 3 (interface specification, Shower veto). Its RTL and tests are
+patches on the final revision's (``eco/r3_rtl.patch``, ``eco/r3_tests.patch``).
+
+In the RTL the counter's enable gains ``!vetoed``. ``FIT_REJECTS`` reads
+``accept`` only as "not accepted", and ``vetoed`` is set only on a fit that
+meets its span, so the netlist change is to give the counter's own logic
+``accept | vetoed`` in place of ``accept``. The layout stage
+(``flow/metal_eco.tcl``) finds, on the final revision's routed database, the
+loads of ``u_fitter.accept`` whose logic reaches only the ``fit_rejects``
+registers, takes the spare ``sg13g2_mux2_1`` nearest to them, and wires it
+as ``vetoed ? 1 : accept`` (select on ``vetoed``, the high input on its own
+group's tie-high) in front of those loads. Bit 0 of the revision byte leaves
+its tie-low for the nearest spare tie-high. The stage stops if a load of
+``accept`` reaches both the counter and another register, if a spare is
+missing, or if any cell differs from the start in name, master, place or
+orientation. Only the nets whose pins changed lose their wires and are routed
+again, in Metal2 to Metal5, and antenna violations would be mended by layer
+changes (``repair_antennas -jumper_only``), since no diode can be added.
 
 Memories
 --------
@@ -753,8 +788,11 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare cells let a fix after the base layers are frozen be made in the metal
-layers alone. They are added after the timing-driven global placement
-(``flow/spares.tcl``), in groups of fifteen cells chosen from the cells that
+layers alone. They are added as fixed cells on legal sites after the first
+global placement, which gives the lanes' cell positions, and before the
+timing-driven pass (``flow/spares.tcl``). The timing-driven placement and the
+repairs after it then place the logic round them, and no later legalization
+moves them. They come in groups of fifteen cells chosen from the cells that
 the design uses most:
 
 .. list-table::
@@ -785,12 +823,24 @@ on a core scan chain, where it is tested like any register.
 Groups stand on a square grid of 200 um pitch over the rows outside the
 fitter region, on a 100 um grid inside the region, where the veto and any
 later change of the fitter land, and four beside each lane's logic, at the
-lane's mean cell position moved out 30 um steps along each diagonal until a
-row is found. A place must lie on a row, 40 um from the row's end and clear of
-every macro's halo. The base revision gets 128 groups (48 on the grid, 60 in
-the region, 20 at the lanes): 1,920 cells of 26,940 um2, 2.8% of the placed
-cell area and 1.4% of the fitter region's area. The final revision's ECO keeps
-them in place. The picture of the placed layout shows them in yellow.
+lane's mean cell position moved out in up to six 30 um steps along each
+diagonal until a place is found. A group's ten logic cells abut on one row,
+starting at the site under its point, and its flop and tie cells on the row
+above. Both rows must hold the group whole, clear of every macro's halo,
+every placement blockage and every other group. A group lies either wholly
+inside one box of the fitter region, and is then a member of the region, or
+wholly outside the region. A point on a row whose group would reach into a
+corridor's soft blockage or onto another group slides along the row to the
+nearest free place, by up to 60 um on the grid and 30 um at the lanes.
+
+The base revision gets 127 groups (48 on the grid, 60 in the region, 19 at
+the lanes): 1,905 cells of 26,730 um2, 2.7% of the placed cell area and 2.0%
+of the fitter region's area. The mean positions of four lanes lie over a
+bank, because their logic is placed on both sides of it, and five of their
+diagonals cross the bank without finding a place in six steps. The final
+revision's ECO keeps the groups in place. The picture of the placed layout
+shows them in yellow. ``SKIP_SPARES=1`` in the environment leaves the spares
+out of the placement, to measure what they cost.
 
 Fitter region
 ~~~~~~~~~~~~~
@@ -877,4 +927,20 @@ corner, and routes the changes, with every placed cell locked. The margins
 that release 1.1 kept there (0.45 ns of slew, 15% of capacitance and 0.15 ns of
 extra hold uncertainty at the ECO's new clock subtrees) covered the
 parasitics gap above and are gone.
+
+Data transition
+~~~~~~~~~~~~~~~
+
+The kit's delay tables at the slow corner are indexed by input transition
+at 0.0186, 0.0966, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and the Liberty
+limit of every pin is the last index. A transition between 1.263 and 2.507 ns
+is read from one coarse step of the table, and a slower one lies outside it.
+Both constraint modes therefore set ``set_max_transition 1.25`` on the design,
+just inside the finer part of the tables and about a seventh of the core clock
+period, and both sign-off configurations hold it as ``max_slew_ns``. It binds
+every data and clock net at every corner; the clock tree keeps its tighter
+0.2 ns target at the slow corner. Every stage repairs to it: placement, clock
+tree and routing repair by the constraints, the ECO repairs the patch's nets,
+and the fix stage frees any routed net over the limit for repair beside the
+nets at macro pins.
 

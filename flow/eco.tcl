@@ -33,6 +33,10 @@ set dbu [$block getDbUnitsPerMicron]
 set group [$block findGroup $region_name]
 
 set start_cells [llength [$block getInsts]]
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 remove_fillers
 global_route -start_incremental
 
@@ -328,7 +332,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_placement -incremental -density $place_density -skip_io
+estimate_parasitics -placement
+global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # A new register that samples a macro output goes to that pin, as the start's
 # read registers do: the macro's read access leaves little of the period, and
@@ -408,13 +413,7 @@ proc hang {group_name members names pin kind} {
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
   set peer [nearest $names $x $y]
-  # a reset tree of buffers chained by timing repair is entered at its top, after the
-  # synchronizer's test mux, or its recovery paths grow by the chain's length
-  if {$kind eq "reset"} {
-    set height 1000
-  } else {
-    set height [expr {max(1, int(ceil(log([llength $members]) / log($::cluster_size))))}]
-  }
+  set height [expr {max(1, int(ceil(log([llength $members]) / log($::cluster_size))))}]
   lassign [tree_net [[$peer findITerm $pin] getNet] $height [expr {$::cluster_size - 1}]] net level
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] eco_${kind}_root_$group_name]
   $root setLocation $x $y
@@ -435,12 +434,6 @@ proc hang {group_name members names pin kind} {
   return [$hung getName]
 }
 
-dict for {group_name members} $::eco_peers {
-  lassign [dict get $::eco_peer_groups $group_name] pin names
-  if {$pin eq "RESET_B"} {
-    hang $group_name $members $names $pin reset
-  }
-}
 
 # scan enable from the nearest scan flop of the start
 set scan_flops {}
@@ -458,17 +451,98 @@ foreach inst $::eco_registers {
 }
 
 # registers split in halves across their wider spread until each part spans at most span
-proc bisect {items span} {
+proc bisect {items span {count 0}} {
   set xs [lsort -integer [lmap item $items {lindex $item 0}]]
   set ys [lsort -integer [lmap item $items {lindex $item 1}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $items] < 2 || max($width, $height) <= $span} {
+  if {[llength $items] < 2 || (max($width, $height) <= $span && ($count == 0 || [llength $items] <= $count))} {
     return [list [lmap item $items {lindex $item 2}]]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $span] [bisect [lrange $sorted $half end] $span]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $span $count] [bisect [lrange $sorted $half end] $span $count]]
+}
+
+# Resets: the new registers of each source get a tree of buffers, entered at
+# the top of the start's reset tree after the synchronizer's test mux, with at
+# most reset_fanout loads a net and parts of at most a cluster span. A single
+# net for all of them was left to repair, which strung about thirty buffers in
+# series.
+set reset_buffer sg13g2_buf_4
+set reset_root_buffer sg13g2_buf_8
+set reset_fanout 8
+set ::reset_nets {}
+
+proc centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+proc reset_tree {group_name members names span} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach member $members {
+    set inst [$block findInst [lindex $member 0]]
+    lassign [$inst getLocation] x y
+    set item [list $x $y [$inst findITerm RESET_B]]
+    lappend items [list $x $y $item]
+  }
+  lassign [centre $items] x y
+  set peer [nearest $names $x $y]
+  lassign [tree_net [[$peer findITerm RESET_B] getNet] 1000 [expr {$::cluster_size - 1}]] entry height
+  lassign [[$entry getFirstOutput] getAvgXY] found entry_x entry_y
+  set level 0
+  set stages {}
+  while {1} {
+    if {[llength $items] <= $::reset_fanout} {
+      set clusters [list [lmap item $items {lindex $item 2}]]
+    } else {
+      set clusters [bisect $items $span $::reset_fanout]
+    }
+    set next {}
+    set part 0
+    foreach cluster $clusters {
+      lassign [centre $cluster] x y
+      set master $::reset_buffer
+      # the top stands beside the start's driver, so that its long wire loads a buffer of its own
+      if {[llength $clusters] == 1} {
+        set x $entry_x
+        set y $entry_y
+        set master $::reset_root_buffer
+      }
+      set name eco_reset_${group_name}_${level}_$part
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_new_names $name
+      set net [odb::dbNet_create $block $name]
+      lappend ::reset_nets $net
+      [$buffer findITerm X] connect $net
+      foreach item $cluster {
+        [lindex $item 2] connect $net
+      }
+      touch $net
+      set item [list $x $y [$buffer findITerm A]]
+      lappend next [list $x $y $item]
+      incr part
+    }
+    lappend stages [llength $clusters]
+    set items $next
+    incr level
+    if {[llength $clusters] == 1} {
+      break
+    }
+  }
+  [lindex $items 0 2 2] connect $entry
+  touch $entry
+  lappend ::reset_nets $entry
+  puts "reset $group_name: [llength $members] registers, buffers a level [lreverse $stages], entered [expr {$height}] levels above [$peer getName] on [$entry getName]"
 }
 
 # Clocks: the new registers of each source, in parts of at most a cluster span,
@@ -602,6 +676,13 @@ for {set part 0} {$part < $parts} {incr part} {
   puts "chain $chain: [llength $path] new registers in front of [$next getName]"
 }
 
+dict for {group_name members} $::eco_peers {
+  lassign [dict get $::eco_peer_groups $group_name] pin names
+  if {$pin eq "RESET_B"} {
+    reset_tree $group_name $members $names $span
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -638,7 +719,20 @@ foreach inst $locked {
     lappend held $inst
   }
 }
+# the reset trees keep their shape: repair would rebuffer them into chains
+foreach inst [$block getInsts] {
+  if {[string match eco_reset_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 set held_nets {}
+foreach net $::reset_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 foreach net [$block getNets] {
   if {![dict exists $::eco_touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
     $net setDoNotTouch 1
@@ -649,9 +743,13 @@ foreach net [$block getNets] {
 set eco_slew_margin 20
 set eco_cap_margin 30
 set eco_hold_margin 0.15
+# Setup is repaired on the patch up to the start's own slack, since only the
+# patch's cells and nets may change; placement estimates read long patch nets
+# short, and the base revision left 1.4 ns at sign-off.
+set eco_setup_margin 1.4
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent
 detailed_placement
 check_placement
@@ -723,6 +821,16 @@ check_placement
 
 write_db $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
+
+# the patch's cells, which the fix stage may still size and buffer for setup
+set channel [open $build_dir/eco/patch_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]] && ![string match fill* [[$inst getMaster] getName]]
+      && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
 
 write_corner_parasitics $build_dir/route/$design {slow fast}
 read_corner_parasitics $build_dir/route/$design {slow fast}

@@ -56,6 +56,38 @@ foreach net [$block getNets] {
 }
 puts "fix: $free nets at macro pins may change"
 
+# so may data nets over the constraints' transition or capacitance limits
+set report [file join $fix_to violators.rpt]
+report_check_types -max_slew -max_capacitance -violators > $report
+set channel [open $report]
+set over [dict create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      error "violator $pin_name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set over [sta::sta_to_db_net $net] 1
+    }
+  }
+}
+close $channel
+set freed 0
+foreach net [dict keys $over] {
+  if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $held $net] >= 0} {
+    $net setDoNotTouch 0
+    set held [lsearch -all -inline -not -exact $held $net]
+    incr freed
+  }
+}
+puts "fix: $freed nets over the transition or capacitance limit may change"
+set over_nets [dict keys $over]
+
 remove_fillers
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -63,6 +95,10 @@ foreach inst [$block getInsts] {
   }
 }
 set start_cells [llength [$block getInsts]]
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 global_route -start_incremental
 
 # Clock nets over the flow's slew target: with the cuts' full resistance, a
@@ -126,27 +162,94 @@ foreach net [$block getNets] {
   }
   puts [format "fix: %s slews %.3f ns, repeaters toward %d loads" [$net getName] $worst [llength $far]]
 }
-# repeaters inside the exclusive fitter region join it, or legalization would push them out
+# Setup of an ECO's patch, on its routed wires: placement estimates read the
+# patch's long nets short, and its paths lost up to 0.3 ns once routed. Only the
+# patch's cells and the nets that they drive may change. It runs ahead of the
+# electrical repair, which may then mend those nets too.
+if {[info exists ::env(FIX_PATCH_CELLS)] && $::env(FIX_PATCH_CELLS) ne ""} {
+  set channel [open $::env(FIX_PATCH_CELLS)]
+  set patch [dict create]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set patch $name 1
+  }
+  close $channel
+  set frozen {}
+  set patch_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $patch [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend patch_nets $net
+        }
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen $inst
+    }
+  }
+  puts "fix: [dict size $patch] patch cells and [llength $patch_nets] of their nets free for setup repair"
+  repair_timing -setup -setup_margin $fix_setup_margin
+  foreach inst $frozen {
+    $inst setDoNotTouch 0
+  }
+}
+
+# A net over the limit gets a strong buffer beside its driver first. Repair
+# puts its buffers on the way to the loads, and where the wire runs round the
+# fitter region's fence there is no room on the way: a start cell beside the
+# fence then drove 480 um to a buffer at the far end and slewed 1.5 ns.
+set driver_buffers 0
+set round [file tail $fix_to]
+foreach net $over_nets {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [[$driver getInst] isBlock]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } else {
+      continue
+    }
+  }]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -load_pins $loads -buffer_cell $driver_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name driver_buffer_${round}_$driver_buffers -net_name driver_buffer_net_${round}_$driver_buffers
+  incr driver_buffers
+}
+puts "fix: $driver_buffers nets over the limit buffered beside their drivers"
+
+repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+
+foreach net $held {
+  $net setDoNotTouch 0
+}
+# hold at the fast corner, on every net
+repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $repair_max_buffer_percent
+
+# New cells inside the exclusive fitter region join it, or legalization pushes
+# them out: a repair buffer of a region net went 480 um away, and its net
+# still slewed 1.5 ns.
 set group [$block findGroup $region_name]
+set joined 0
 foreach inst [$block getInsts] {
-  if {![string match clock_repeater_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+  if {[dict exists $start_names [$inst getName]] || [$inst getGroup] ne "NULL"} {
     continue
   }
   lassign [$inst getLocation] x y
   foreach box [[$group getRegion] getBoundaries] {
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       $group addInst $inst
+      incr joined
       break
     }
   }
 }
-
-repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
-foreach net $held {
-  $net setDoNotTouch 0
-}
-# hold at the fast corner, on every net
-repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $repair_max_buffer_percent
+puts "fix: $joined new cells join the fitter region"
 detailed_placement
 global_route -end_incremental -congestion_report_file $fix_to/congestion.rpt
 foreach inst [$block getInsts] {

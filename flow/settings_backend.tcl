@@ -72,6 +72,10 @@ proc read_corner_parasitics {prefix corners} {
 set fix_slew_margin 0
 set fix_cap_margin 0
 set fix_hold_margin 0
+# the buffer put beside the driver of a routed net over the transition limit
+set driver_buffer sg13g2_buf_8
+# an ECO's patch is repaired for setup up to the base revision's own slack
+set fix_setup_margin 1.4
 # ECO clock trees
 set eco_clock_cluster_span 400.0
 
