@@ -37,16 +37,24 @@ $(PDN_DB): $(STAMPS)/pdn.sha256
 	$(PNR_ENV) $(call run_pnr,flow/pdn.tcl,$(@D)/pdn.log)
 	test -s $@
 
-ifneq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),full)
 $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/place.sha256
 	mkdir -p $(@D)
 	$(PNR_ENV) $(call run_pnr,flow/place.tcl,$(@D)/place.log)
 	test -s $(PLACE_DB) && test -s $(PLACE_DEF)
+else ifeq ($(LAYOUT),metal)
+# a change of the metal layers alone on a routed database: spare cells rewired
+# and the changed nets routed again; the placed database is the routed one
+$(PLACE_DB) $(PLACE_DEF) $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/metal.sha256
+	mkdir -p $(BUILD)/route $(BUILD)/place
+	$(BACKEND_ENV) METAL_START_DB=$(METAL_START_DB) $(PNR) $(BACKEND_FLAGS) -log $(BUILD)/route/metal.log \
+	  flow/metal_eco.tcl > /dev/null || { tail -20 $(BUILD)/route/metal.log; exit 1; }
+	test -s $(PLACE_DB) && test -s $(ROUTE_DB)
 else
 # the final revision as an ECO: the netlist patch, placement of the new cells,
 # their clock trees, repair and routing of the changed nets, on the base
 # revision's database
-$(PLACE_DB) $(PLACE_DEF) $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/eco.sha256
+$(PLACE_DB) $(PLACE_DEF) $(ROUTE_DB) $(ROUTE_DEF) $(BUILD)/eco/patch_cells.txt &: $(STAMPS)/eco.sha256
 	mkdir -p $(BUILD)/eco
 	$(BACKEND_ENV) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH) $(PNR) $(BACKEND_FLAGS) -log $(BUILD)/eco/eco.log \
 	  flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
@@ -131,7 +139,7 @@ $(CTS_DB): $(STAMPS)/cts.sha256
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 	test -s $@
 
-ifneq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),full)
 $(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
 	mkdir -p $(@D)
 	$(BACKEND_ENV) $(PNR) $(BACKEND_FLAGS) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
