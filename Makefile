@@ -76,6 +76,9 @@ LAYOUT := full
 ifeq ($(LAYOUT),eco)
 PLACE_STAMP := $(STAMPS)/eco.sha256
 ROUTE_STAMP := $(STAMPS)/eco.sha256
+else ifeq ($(LAYOUT),metal)
+PLACE_STAMP := $(STAMPS)/metal.sha256
+ROUTE_STAMP := $(STAMPS)/metal.sha256
 else
 PLACE_STAMP := $(STAMPS)/place.sha256
 ROUTE_STAMP := $(STAMPS)/route.sha256
@@ -122,8 +125,13 @@ $(PLACE_PICTURE): $(PLACE_STAMP) flow/picture.tcl | $(PLACE_DEF)
 # cannot highlight cells in a batch run
 REGION_PICTURE := $(BUILD)/place/$(TOP)_region.png
 
+# a change of the metal layers marks the spare cells that it uses
+ifeq ($(LAYOUT),metal)
+PICTURE_USED := --used $(BUILD)/route/spares_used.txt
+endif
+
 $(REGION_PICTURE): $(PLACE_STAMP) scripts/region_picture.py scripts/check_floorplan.py | $(PLACE_DEF)
-	python3 scripts/region_picture.py --settings flow/settings.tcl $(PLACE_DEF) $@
+	python3 scripts/region_picture.py --settings flow/settings.tcl $(PICTURE_USED) $(PLACE_DEF) $@
 
 picture: $(REGION_PICTURE)
 
@@ -311,6 +319,12 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sha256
 	mv $@.new $@
 
 $(STAMPS)/eco.sha256: $(ECO_PATCH) $(ECO_START_DB) flow/eco.tcl flow/region.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,$(BACKEND_FLAGS))
+
+# revision 3's start: the final revision's last database
+METAL_START_DB := build/veto/fix/$(TOP).odb
+
+$(STAMPS)/metal.sha256: $(METAL_START_DB) flow/metal_eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS))
 
 $(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE

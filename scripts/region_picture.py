@@ -18,9 +18,11 @@ COLOURS = {
     "region": (0x2040ff, "region outline"),
     "notch": (0x603050, "notch"),
     "spares": (0xffe000, "spare cells, drawn 8 um larger"),
+    "used": (0x00e0ff, "spare cells in use, drawn 30 um larger"),
 }
 SPARE_PREFIX = "spare_"
 SPARE_MARK = 8.0
+USED_MARK = 30.0
 
 
 def main():
@@ -29,7 +31,12 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--used", help="file of spare cells in use, one name a line")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
 
     settings = read_settings(args.settings)
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -53,7 +60,7 @@ def main():
     def box(x1, y1, x2, y2):
         return kdb.DBox(x1, y1, x2, y2)
 
-    counts = {"cells": 0, "members": 0, "spares": 0}
+    counts = {"cells": 0, "members": 0, "spares": 0, "used": 0}
     for name, (master, location) in layout.components.items():
         if location is None or master not in masters or master.startswith("sg13g2_fill"):
             continue
@@ -64,9 +71,10 @@ def main():
         if masters[master][3] == "BLOCK":
             kind = "macros"
         elif name.startswith(SPARE_PREFIX):
-            kind = "spares"
+            kind = "used" if name in used else "spares"
+            mark = USED_MARK if kind == "used" else SPARE_MARK
             counts[kind] += 1
-            top.shapes(layers[kind]).insert(box(x - SPARE_MARK, y - SPARE_MARK, x + width + SPARE_MARK, y + height + SPARE_MARK))
+            top.shapes(layers[kind]).insert(box(x - mark, y - mark, x + width + mark, y + height + mark))
             continue
         else:
             kind = "members" if name in members else "cells"
@@ -96,10 +104,13 @@ def main():
             properties.dither_pattern = 1
             properties.transparent = True
         view.insert_layer(view.end_layers(), properties)
+    missing = used - {name for name in layout.components}
+    if missing:
+        sys.exit(f"{args.def_file} lacks the spare cells {sorted(missing)}")
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.png, args.width, args.width)
-    print(f"{args.png}: {counts['members']} region members, {counts['spares']} spare cells, {counts['cells']} other cells")
+    print(f"{args.png}: {counts['members']} region members, {counts['spares']} spare cells, {counts['used']} of them in use drawn apart, {counts['cells']} other cells")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,90 @@
+include = "signoff/alewife_cmt.limits.toml"
+name = "alewife_cmt_r3"
+design = "design_r3.json"
+
+[files]
+synth = "build/r3/synth/alewife_cmt.v"
+def = "build/r3/final/alewife_cmt.def"
+gds = "build/r3/final/alewife_cmt.gds"
+
+# Revision 3 is a change of the metal layers alone on the final revision's
+# routed database: spare cells take the new logic and only the changed nets
+# are routed again.
+[frozen]
+start = "build/veto/final/alewife_cmt.def"
+keep = ["base_layers", "outline", "pins", "pin_order", "ports"]
+reason = "Revision 3 rewires spare cells that the base revision placed: every cell, filler and fill of the final revision stays where it is, and only the nets that the change joins, cuts or reroutes differ."
+
+# the constraints' data transition limit at every corner (design plan, Data
+# transition), judged by sign-off beside the kit's own limits
+[timing]
+max_slew_ns = 1.25
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the flops after the floorplan and the chains are stitched after placement. In functional operation scan_en is low."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "Each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "In test mode the synchronizers are bypassed, and the reset pins are held inactive while the chains shift."
+
+# output FIFO between core_clk and link_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_out.write_gray", "u_link_out.clear_request", "u_link_out.read_gray", "u_link_out.read_acknowledge", "u_link_out.read_reset"]
+reason = "The FIFO pointers are Gray coded and the reset handshake flags are levels, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_out.storage"]
+reason = "FIFO words are read on link_clk only once the synchronized write pointer covers them."
+
+# The kit's extra rules run on every ordinary run (one core, about an hour for
+# this die); a release run of a block of over 10,000 cells leaves them out.
+[decks]
+extra_rules = true
+
+# revision 3's own targets: a metal-only change adds, removes, moves and
+# resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
