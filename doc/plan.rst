@@ -823,7 +823,7 @@ on a core scan chain, where it is tested like any register.
 Groups stand on a square grid of 200 um pitch over the rows outside the
 fitter region, on a 100 um grid inside the region, where the veto and any
 later change of the fitter land, and four beside each lane's logic, at the
-lane's mean cell position moved out in up to six 30 um steps along each
+lane's mean cell position moved out in up to eight 30 um steps along each
 diagonal until a place is found. A group's ten logic cells abut on one row,
 starting at the site under its point, and its flop and tie cells on the row
 above. Both rows must hold the group whole, clear of every macro's halo,
@@ -833,14 +833,17 @@ wholly outside the region. A point on a row whose group would reach into a
 corridor's soft blockage or onto another group slides along the row to the
 nearest free place, by up to 60 um on the grid and 30 um at the lanes.
 
-The base revision gets 127 groups (48 on the grid, 60 in the region, 19 at
-the lanes): 1,905 cells of 26,730 um2, 2.7% of the placed cell area and 2.0%
-of the fitter region's area. The mean positions of four lanes lie over a
-bank, because their logic is placed on both sides of it, and five of their
-diagonals cross the bank without finding a place in six steps. The final
-revision's ECO keeps the groups in place. The picture of the placed layout
-shows them in yellow. ``SKIP_SPARES=1`` in the environment leaves the spares
-out of the placement, to measure what they cost.
+The base revision gets 131 groups (48 on the grid, 60 in the region, 23 at
+the lanes): 1,965 cells of 27,572 um2. The count differs from release 1.2's
+128 at the lanes alone. There, groups were legalized into the placed logic
+and 20 of the 24 lane places were found; fixed groups need a free place for
+the whole group, and with six steps only 19 were found, because the mean
+positions of four lanes lie over a bank (their logic sits on both sides of
+it). Eight steps reach past the bank for all but one diagonal. The grid and
+region pitches and the mix are those of release 1.2. The final revision's
+ECO keeps the groups in place. The picture of the placed layout shows them in
+yellow. ``SKIP_SPARES=1`` in the environment leaves the spares out of the
+placement, to measure what they cost.
 
 Fitter region
 ~~~~~~~~~~~~~

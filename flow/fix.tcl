@@ -175,8 +175,10 @@ if {[info exists ::env(FIX_PATCH_CELLS)] && $::env(FIX_PATCH_CELLS) ne ""} {
   close $channel
   set frozen {}
   set patch_nets {}
+  # the ECO's reset trees keep their shape: repair strings buffers on nets
+  # ahead of reset pins
   foreach inst [$block getInsts] {
-    if {[dict exists $patch [$inst getName]]} {
+    if {[dict exists $patch [$inst getName]] && ![string match eco_reset_* [$inst getName]]} {
       $inst setPlacementStatus PLACED
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
