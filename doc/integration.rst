@@ -219,8 +219,9 @@ Both clocks must run during a shift, and both reset pins must be held high.
 The lengths below are those of the base revision's routed netlist, as the
 scan shift check traced them; each core chain includes the base revision's
 spare flops near it (see Spare cells). The final revision's ECO puts its 718
-new flops in front of a register of each core chain: 1,354 flops on chains 0
-to 2 and 4 to 6, 1,355 on chain 3 and 89 on chain 7 (run 012).
+new flops in front of a register of each core chain: 1,355 flops on chains 0
+to 3, 1,354 on chains 4 to 6 and 89 on chain 7 (run 013). Revision 3 changes
+no chain.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +229,7 @@ to 2 and 4 to 6, 1,355 on chain 3 and 89 on chain 7 (run 012).
    * - Chains
      - Clock
      - Flops on each chain
-   * - 0 to 2
-     - ``core_clk``
-     - 1,251
-   * - 3 to 6
+   * - 0 to 6
      - ``core_clk``
      - 1,252
    * - 7
@@ -334,13 +332,14 @@ specified in the interface specification, section Shower veto.
 Revision byte
 -------------
 
-``ID`` (0x7F) reads revision 1 in the base revision and 2 in the final
-revision, in bits [15:8]. In the final revision each bit of that byte is
+``ID`` (0x7F) reads revision 1 in the base revision, 2 in the final
+revision and 3 in revision 3, in bits [15:8]. In the final revision each bit of that byte is
 driven by a tie cell of its own, ``u_ingress.u_revision.g_bit[N].g_high.u_tie``
 (``sg13g2_tiehi``) for a 1 or ``u_ingress.u_revision.g_bit[N].g_low.u_tie``
 (``sg13g2_tielo``) for a 0, kept dont_touch through synthesis, the ECO and
 the fix stage. Revision 2 has a tiehi on bit 1 and tielos on bits 0 and 2 to
-7. A change of the metal layers alone sets bit N to the other level: cut the
+7. Revision 3 was made this way: bit 0's tielo is left with an open output,
+and its load takes the output of ``spare_64_tie_high``. A change of the metal layers alone sets bit N to the other level: cut the
 bit's net at its tie cell's output and join it, in Metal1 to Metal5, to the
 output of a tie cell of the other kind, for example a spare group's
 ``spare_K_tie_high`` (one load) or ``spare_K_tie_low_2`` (seven loads), which
@@ -351,7 +350,7 @@ read logic, so the base layout has no such cells.
 Spare cells
 -----------
 
-Both layouts hold the base revision's 128 spare groups of fifteen cells
+Every layout holds the base revision's 131 spare groups of fifteen cells
 (``spare_K_*``; mix, pitch and places in the design plan, section Spare
 cells). Every input is tied low through the group's own tie cells, the flop's
 reset high, and every output is open. To use a spare gate, disconnect its
@@ -360,4 +359,24 @@ The spare flop ``spare_K_flop`` is already on core_clk through a local leaf
 of the tree and on a core scan chain; a change that uses it rewires D (and
 RESET_B, to the local reset net, if it needs a reset) and keeps SCD, SCE and
 its place in the chain. The groups' places are in the hand-off DEF.
+
+Revision 3
+----------
+
+Revision 3 is made from the final revision's layout by a change of the
+metal layers alone: every cell, filler and fill stays where it is, and only
+the nets that the change joins or cuts are routed again. Software sees two
+changes. With ``DROP`` set, a candidate whose spread is exceeded counts in
+``VETOES`` alone and no longer also in ``FIT_REJECTS``, so ``FIT_REJECTS``
+counts only fits that fail a line or the span check. ``ID`` reads 0x0306.
+With ``DROP = 0`` or ``RATIO = 0`` the records, answers and counters are
+those of the final revision (interface specification, Shower veto). Port
+timing, pins, views and hand-off files keep the final revision's form.
+
+The change uses three spare cells of the fitter region: the
+``sg13g2_mux2_1`` of group 65 (``spare_65_7_sg13g2_mux2_1``), whose high
+input takes its own group's tie-high, and the tie-high of group 64 for
+revision bit 0. All other spare cells stay unused: the 60 groups in the
+fitter region keep every gate and flop except that mux, and the tie-highs of
+groups 64 and 65 now drive two loads each, so they can take six more.
 

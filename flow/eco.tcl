@@ -521,7 +521,8 @@ proc reset_tree {group_name members names span} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend ::eco_new_names $name
-      set net [odb::dbNet_create $block $name]
+      # a net named like its driver confuses parasitics readers, which take net:node for inst:pin
+      set net [odb::dbNet_create $block eco_reset_net_${group_name}_${level}_$part]
       lappend ::reset_nets $net
       [$buffer findITerm X] connect $net
       foreach item $cluster {
