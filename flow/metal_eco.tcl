@@ -305,8 +305,12 @@ puts $channel [join $::used_spares \n]
 close $channel
 write_db $build_dir/route/$design.odb
 write_def $build_dir/route/$design.def
-file copy -force $build_dir/route/$design.odb $build_dir/place/$design.odb
-file copy -force $build_dir/route/$design.def $build_dir/place/$design.def
+
+# the placed view, for the checks that read placements, without filler cells
+# as every revision's placed view is
+remove_fillers
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
 
 # timing of the changed paths at both corners
 write_corner_parasitics $build_dir/route/$design {slow fast}
