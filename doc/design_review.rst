@@ -355,3 +355,69 @@ fix and the test or run that covers it.
      - Each README timing row gives the worst check of each mode as
        sign-off names it.
      - README, run 012
+
+Release 1.2 review
+------------------
+
+Release 1.2 was read as a hand-off to a change of the metal layers. Each row
+gives the case, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The spare cells cost the base revision 0.51 ns of setup (+1.898 ns
+       without them, +1.388 ns with them, run 012), because they were
+       legalized into the logic after the timing-driven placement.
+     - serious
+     - The groups are fixed on legal sites before the timing-driven
+       placement, with the same mix and pitches; placement and repair work
+       round them (design plan, Spare cells). The lanes take 23 groups,
+       131 in all.
+     - Run 013: base revision with and without spares, same flow
+   * - A2
+     - The ECO's patch cells are sized and placed without timing: the final
+       revision's setup fell to +0.638 ns, and a drive-1 patch net reached
+       2.29 ns of transition against the pin's 2.51 ns limit, which is the
+       edge of the kit's tables and no design target.
+     - serious
+     - A data transition limit of 1.25 ns in both modes' constraints and in
+       every configuration (design plan, Data transition). The ECO places
+       the patch by timing and repairs its setup up to 1.4 ns; the fix
+       stage repairs the patch's setup again on routed wires, and buffers
+       any routed net over the limit beside its driver.
+     - Run 013: sign-off's electrical check against 1.25 ns, setup of the
+       final revision
+   * - A3
+     - The final revision's new registers took their reset through about
+       thirty repair buffers in series.
+     - minor
+     - The ECO builds their reset as a tree by cluster, entered at the top
+       of the start's reset tree, and repair leaves it alone (design plan,
+       Final revision).
+     - Run 013: stages, insertion delay and recovery in both modes
+   * - A4
+     - The proof that mutant 101 equals the design was run outside the
+       repository.
+     - minor
+     - ``make proof-mutant101``: k-induction on the final revision's
+       fitter with a shadow register that follows the mutant, and a wrong
+       shadow that the prover must refute.
+     - ``make proof-mutant101``
+   * - R3
+     - Revision 3 must be made in the metal layers alone: ``FIT_REJECTS``
+       leaves out candidates that the veto drops, and ``ID`` reads 3.
+     - serious
+     - RTL and tests as patches on the final revision's; a metal-only
+       layout stage rewires a spare mux and two spare tie-highs and routes
+       only the changed nets (design plan, Revision 3); its own sign-off
+       configuration with a frozen check of the base layers and goals of
+       no cell changed.
+     - Bench of revision 3, seen to fail against the revision 2 model;
+       run 013: sign-off of revision 3 with its frozen figures

@@ -95,6 +95,33 @@ foreach inst [$block getInsts] {
   }
 }
 set start_cells [llength [$block getInsts]]
+
+# an ECO's patch cells; every other cell of an ECO is the start's and keeps its place
+set patch [dict create]
+set eco_start_cells 0
+if {[info exists ::env(FIX_PATCH_CELLS)] && $::env(FIX_PATCH_CELLS) ne ""} {
+  set eco_start_cells 1
+  set channel [open $::env(FIX_PATCH_CELLS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set patch $name 1
+  }
+  close $channel
+}
+
+proc overlaps_other {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+        [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set start_names [dict create]
 foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
@@ -140,8 +167,18 @@ foreach net [$block getNets] {
   if {![llength $far]} {
     set inst [$driver getInst]
     if {[dict exists $upsized [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      $inst swapMaster [$db findMaster [dict get $upsized [[$inst getMaster] getName]]]
-      $inst setPlacementStatus PLACED
+      set master [$inst getMaster]
+      $inst swapMaster [$db findMaster [dict get $upsized [$master getName]]]
+      # an ECO keeps its start's cells in place: the larger driver stays only
+      # where it fits without moving
+      if {$eco_start_cells && ![dict exists $patch [$inst getName]] && [overlaps_other $inst]} {
+        $inst swapMaster $master
+        puts [format "fix: %s slews %.3f ns, %s has no room to grow and stays" [$net getName] $worst [$inst getName]]
+        continue
+      }
+      if {!$eco_start_cells || [dict exists $patch [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+      }
       puts [format "fix: %s slews %.3f ns, %s upsized" [$net getName] $worst [$inst getName]]
     }
     continue
@@ -166,13 +203,7 @@ foreach net [$block getNets] {
 # patch's long nets short, and its paths lost up to 0.3 ns once routed. Only the
 # patch's cells and the nets that they drive may change. It runs ahead of the
 # electrical repair, which may then mend those nets too.
-if {[info exists ::env(FIX_PATCH_CELLS)] && $::env(FIX_PATCH_CELLS) ne ""} {
-  set channel [open $::env(FIX_PATCH_CELLS)]
-  set patch [dict create]
-  foreach name [split [string trim [read $channel]] \n] {
-    dict set patch $name 1
-  }
-  close $channel
+if {$eco_start_cells} {
   set frozen {}
   set patch_nets {}
   # the ECO's reset trees keep their shape: repair strings buffers on nets
