@@ -926,7 +926,11 @@ wires are judged only once they are routed. A round adds repeaters a reach of
 350 um apart on any clock net over the flow's 0.2 ns clock slew target (a
 larger driver where all loads are within reach), repairs slew and capacitance
 on the nets at macro pins at the Liberty limits, repairs hold at the fast
-corner, and routes the changes, with every placed cell locked. The margins
+corner, and routes the changes, with every placed cell locked. On an ECO's
+layout it first repairs the patch's setup, and a start cell is never
+moved: a start clock buffer is upsized only where the larger cell fits in
+place. New cells that land inside the fitter region join it before
+legalization. The margins
 that release 1.1 kept there (0.45 ns of slew, 15% of capacitance and 0.15 ns of
 extra hold uncertainty at the ECO's new clock subtrees) covered the
 parasitics gap above and are gone.
