@@ -317,6 +317,7 @@ write_corner_parasitics $build_dir/route/$design {slow fast}
 read_corner_parasitics $build_dir/route/$design {slow fast}
 set_propagated_clock [all_clocks]
 set report $build_dir/route/changed_paths.rpt
+close [open $report w]
 foreach corner {slow fast} {
   foreach net [concat [lmap net $new_nets {$net getName}] [list [$vetoed getName]]] {
     report_checks -corner $corner -path_delay max -through [get_nets $net] -format full_clock_expanded >> $report
