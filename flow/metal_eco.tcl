@@ -235,16 +235,12 @@ set high [[$spare_high findITerm L_HI] getNet]
 if {[llength [$high getITerms]] + [llength $loads] > 9} {
   error "[$high getName] cannot take [llength $loads] more loads"
 }
+# the tie-low keeps its own net, now without loads and wires: a cell whose
+# pins are all open reads as removed in a netlist
 foreach load $loads {
   move_pin $load $high
 }
-$tie setDoNotTouch 0
-$bit setDoNotTouch 0
-[$tie findITerm L_LO] disconnect
-$tie setDoNotTouch 1
-dict unset ::touched [$bit getName]
-odb::dbNet_destroy $bit
-puts "revision bit 0: [llength $loads] loads moved from [$tie getName] to [$spare_high getName]"
+puts "revision bit 0: [llength $loads] loads moved from [$tie getName] ([$bit getName]) to [$spare_high getName]"
 
 # only the changed nets lose their wires
 set rerouted {}
