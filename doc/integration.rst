@@ -338,8 +338,10 @@ driven by a tie cell of its own, ``u_ingress.u_revision.g_bit[N].g_high.u_tie``
 (``sg13g2_tiehi``) for a 1 or ``u_ingress.u_revision.g_bit[N].g_low.u_tie``
 (``sg13g2_tielo``) for a 0, kept dont_touch through synthesis, the ECO and
 the fix stage. Revision 2 has a tiehi on bit 1 and tielos on bits 0 and 2 to
-7. Revision 3 was made this way: bit 0's tielo is left with an open output,
-and its load takes the output of ``spare_64_tie_high``. A change of the metal layers alone sets bit N to the other level: cut the
+7. Revision 3 was made this way: bit 0's load takes the output of
+``spare_64_tie_high``, and the tielo keeps its own net, now without loads or
+wires. A cell whose pins are all left open reads as removed in a netlist
+comparison. A change of the metal layers alone sets bit N to the other level: cut the
 bit's net at its tie cell's output and join it, in Metal1 to Metal5, to the
 output of a tie cell of the other kind, for example a spare group's
 ``spare_K_tie_high`` (one load) or ``spare_K_tie_low_2`` (seven loads), which
