@@ -393,7 +393,8 @@ gives the case, the fix and the test or run that covers it.
        stage repairs the patch's setup again on routed wires, and buffers
        any routed net over the limit beside its driver.
      - Run 013: sign-off's electrical check against 1.25 ns, setup of the
-       final revision
+       final revision; run 014: the same from a clean checkout, and with
+       ``--release``
    * - A3
      - The final revision's new registers took their reset through about
        thirty repair buffers in series.
@@ -420,4 +421,5 @@ gives the case, the fix and the test or run that covers it.
        configuration with a frozen check of the base layers and goals of
        no cell changed.
      - Bench of revision 3, seen to fail against the revision 2 model;
-       run 013: sign-off of revision 3 with its frozen figures
+       run 013: sign-off of revision 3 with its frozen figures; run 014:
+       the same from a clean checkout, and with ``--release``

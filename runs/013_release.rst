@@ -344,3 +344,6 @@ Not run or still open
 - The reset tree's figures are the flow's, from ``report_checks`` on the fix
   database; sign-off's reports list only its worst recovery paths.
 - Not run: the kit's density rules.
+
+Run 014 is the clean-checkout run and the release runs of this design and
+flow.

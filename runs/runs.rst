@@ -218,10 +218,41 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 62,604
      - 1,108,462
+   * - 014 base revision, clean checkout, release
+     - 29a9beb (design and flow of 17aaea7)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.701 / met
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 55,002
+     - 992,388
+   * - 014 final revision (ECO), clean checkout, release
+     - 29a9beb (design and flow of 17aaea7)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.607 / met
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 62,604
+     - 1,108,462
+   * - 014 revision 3 (metal-only ECO), clean checkout, release
+     - 29a9beb (design and flow of 17aaea7)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.607 / met
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 62,604
+     - 1,108,462
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
-``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``; ``correlation/`` holds the flow
+``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
+``014_release.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

@@ -20,53 +20,53 @@ no longer also in `FIT_REJECTS`, and `ID` reads 3.
 
 <img src="runs/images/alewife_cmt_r3_region.png" width="280" alt="revision 3: placement with the fitter region and the spare cells, those in use in cyan">
 
-Release 1.2 (tag `release-1.2`, design and flow of commit `e230e37`) is the
-hand-off that is signed off from a clean checkout (run 012). Release 1.3 is
-in progress at the commit that these figures name: the spare cells are fixed
+Release 1.3 (tag `release-1.3`, design and flow of commit `17aaea7`) is the
+hand-off, signed off from a clean checkout in run 014: `make signoff` gives
+SIGNOFF PASS for all three revisions with the kit's extra DRC rules, and
+`--release` passes on each. Against release 1.2, the spare cells are fixed
 before placement, both modes hold data transitions to 1.25 ns, the final
 revision's ECO places and repairs its patch by timing and builds its new
 registers' reset as a tree, and revision 3 is made from the final revision's
 routed database by rewiring three spare cells, with no cell added, removed,
-moved or resized. In run 013 revision 3 gives SIGNOFF PASS in one whole
-run, and the base and final revisions pass every check, run in parts on the
-same build (see Open items); the clean-checkout `make signoff` of all three
-and the release runs have not run yet, so release 1.3 is not signed off. Releases 1.1 and 1.0 (tags
-`release-1.1`, `release-1.0`) are replaced; runs 011 and 009 record them.
+moved or resized. Releases 1.2, 1.1 and 1.0 (tags `release-1.2`,
+`release-1.1`, `release-1.0`) are replaced; runs 012, 011 and 009 record
+them.
 
 ## Targets and results
 
-Figures come from run 013, a build of commit `17aaea7`; each revision's
-sign-off ran with `--record`, so `runs/signoff.csv` holds them. Each timing
+Figures come from run 014, the clean-checkout `make signoff` of commit
+`29a9beb` (design and flow of `17aaea7`). They equal run 013's, whose
+sign-off runs wrote `runs/signoff.csv` with `--record`. Each timing
 row gives the worst check of one mode and corner as sign-off's report names
 it (figure `setup_slack_func_slow_1p08V_125C_ns` and so on). A row that
 names another source gives it.
 
 | Target | Specification | Base revision | Final revision | Revision 3 | Source |
 |---|---|---|---|---|---|
-| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.701 ns, `hit_valid` into the ingress word | setup +1.607 ns, the fitter pass's `sum_uw` adder (start logic) | setup +1.607 ns, as the final revision | run 013, `setup_slack_func_slow_1p08V_125C_ns` |
-| Hold, func mode | no violation at any corner | +0.091 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner) | run 013, `hold_slack_func_fast_1p32V_m40C_ns` |
-| Shift mode, slow corner | 25 MHz | +2.116 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | run 013, `setup_slack_shift_slow_1p08V_125C_ns` |
-| Hold, shift mode | no violation at any corner | +0.091 ns (fast corner) | +0.041 ns (fast corner) | +0.041 ns (fast corner) | run 013, `hold_slack_shift_fast_1p32V_m40C_ns` |
-| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.160 ns worst, slow corner | 1.201 ns worst, slow corner | 1.201 ns worst, slow corner | run 013, electrical check |
-| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 013 |
-| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | run 013 |
+| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.701 ns, `hit_valid` into the ingress word | setup +1.607 ns, the fitter pass's `sum_uw` adder (start logic) | setup +1.607 ns, as the final revision | run 014, `setup_slack_func_slow_1p08V_125C_ns` |
+| Hold, func mode | no violation at any corner | +0.091 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner) | run 014, `hold_slack_func_fast_1p32V_m40C_ns` |
+| Shift mode, slow corner | 25 MHz | +2.116 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | run 014, `setup_slack_shift_slow_1p08V_125C_ns` |
+| Hold, shift mode | no violation at any corner | +0.091 ns (fast corner) | +0.041 ns (fast corner) | +0.041 ns (fast corner) | run 014, `hold_slack_shift_fast_1p32V_m40C_ns` |
+| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.160 ns worst, slow corner | 1.201 ns worst, slow corner | 1.201 ns worst, slow corner | run 014, electrical check |
+| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 014 |
+| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | run 014 |
 | Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | `make latency-check`, `make veto-latency-check`, `make r3-latency-check` |
-| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 55,002 placed | 48,497 synthesized, 62,604 placed | 48,409 synthesized, 62,604 placed | run 013 |
+| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 55,002 placed | 48,497 synthesized, 62,604 placed | 48,409 synthesized, 62,604 placed | run 014 |
 | Spare cells | | 131 groups, 1,965 cells, 27,572 um2 | the same cells, in place | the same cells, in place; 3 in use | run 013 |
 | Revision in `ID` | | 1 (0x0106) | 2 (0x0206), one tie cell a bit | 3 (0x0306) | `readback`, `reset_both` |
-| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | run 013 |
+| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | run 014 |
 | Utilization over the L | 50% on the base netlist | 51.8% placed | 55.5% placed (before the fix stage) | 55.6% (the final revision's layout after its fix stage) | `make floorplan-check` and its `veto-` and `r3-` forms |
 | Fitter region | beside the notch, whitespace for the veto | 42.2% of 642,842 um2 | 56.9% of 642,842 um2 (before the fix stage) | 57.5% | the same |
 | Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | 0 shapes | `make signoff` |
-| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | identical shapes, order and ports | run 013 (frozen check) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 013 |
-| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | every clock net within the target; 102.5 ps | one start tree net 0.214 ns (listed); 115.9 ps | as the final revision; 115.9 ps | fix stage report, run 013 |
-| Static IR drop | 3% per rail | 0.124% (1.49 mV) | 0.123% (1.47 mV) | 0.123% (1.47 mV) | run 013 |
-| Power | | 83.6 mW on the workload run | 87.9 mW on the workload run, veto on | 87.9 mW on the workload run, veto on | run 013 |
-| DRC, LVS, antenna | clean | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | run 013 |
-| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 013 |
-| Sign-off | SIGNOFF PASS | every check passes (run in parts) | every check passes (run in parts) | SIGNOFF PASS, ordinary (one whole run) | run 013 |
-| ECO | the start's placement kept outside the change | | 13,379 cells added, 5,777 removed, 0 moved, 0 resized; 23,111 nets rerouted | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | run 013 (frozen check) |
+| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | identical shapes, order and ports | run 014 (frozen check) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 014 |
+| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | every clock net within the target; 102.5 ps | one start tree net 0.214 ns (listed); 115.9 ps | as the final revision; 115.9 ps | fix stage report, run 014 |
+| Static IR drop | 3% per rail | 0.124% (1.49 mV) | 0.123% (1.47 mV) | 0.123% (1.47 mV) | run 014 |
+| Power | | 83.6 mW on the workload run | 87.9 mW on the workload run, veto on | 87.9 mW on the workload run, veto on | run 014 |
+| DRC, LVS, antenna | clean | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | run 014 |
+| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 014 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | run 014 |
+| ECO | the start's placement kept outside the change | | 13,379 cells added, 5,777 removed, 0 moved, 0 resized; 23,111 nets rerouted | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | run 014 (frozen check) |
 
 ## Layout of the repository
 
@@ -106,8 +106,8 @@ after the other, runs the scan shift, four-state reset, floorplan, notch and
 TopMetal2 checks on each routed layout, writes the hand-off views and runs
 the sign-off command on `signoff/alewife_cmt.toml`,
 `signoff/alewife_cmt_veto.toml` and `signoff/alewife_cmt_r3.toml`, the kit's
-extra DRC rules included; for two revisions it took 139 minutes on an empty
-`build/` (run 012). `SIGNOFF_FLAGS=--release` applies the release bars,
+extra DRC rules included; for the three revisions it took 233 minutes on an
+empty `build/` (run 014). `SIGNOFF_FLAGS=--release` applies the release bars,
 which leave the extra rules out. `make correlation` and `make
 veto-correlation` compare the flow's timing of a layout with sign-off's.
 Any target of the final revision is `make veto-TARGET` (for example
@@ -127,11 +127,6 @@ only when its inputs' content changes.
 
 ## Open items
 
-- Release 1.3 is not signed off: run 013 ran each revision's checks in
-  parts on one build (revision 3 as one whole run, the base and final
-  revisions without `drc` and their `drc` beside), and the clean-checkout
-  `make signoff` of the three revisions and the `--release` runs are still
-  to come.
 - The final revision's fix stage leaves one start clock net,
   `clknet_7_54__f_core_clk`, at 0.214 ns of slew at the slow corner against
   the flow's 0.2 ns target: the ECO hangs a subtree on it, and its driver
