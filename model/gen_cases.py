@@ -901,6 +901,30 @@ def case_backpressure():
     return stim, model
 
 
+# The workload's configuration, then both clocks run with no hit or marker for long enough
+# that the power window holds idle cycles alone. The closing reads show that the settings
+# held and that nothing was counted.
+IDLE_CYCLES = 30000
+
+
+def case_idle():
+    stim = Stim(10)
+    stim.note("configuration")
+    stim.program(threshold=30, decay=3, band=8192, trim=32, min_hits=16, span_min=4000)
+
+    stim.note("no hits")
+    stim.idle(IDLE_CYCLES)
+    stim.status()
+    stim.end()
+
+    model = run(stim)
+    answers = {answer >> 56: answer & 0xFFFFFFFF for answer in model.answers}
+    check(not model.records, "idle: unexpected record")
+    check(answers[HITS] == 0 and answers[SLICE] == 0 and answers[RECORDS] == 0, "idle: counters")
+    check(answers[THRESHOLD] == 30 and answers[SPAN_MIN] == 4000, "idle: settings")
+    return stim, model
+
+
 CASE_LIST = [
     ("workload", case_workload),
     ("readback", case_readback),
@@ -911,6 +935,7 @@ CASE_LIST = [
     ("core_reset", case_core_reset),
     ("link_reset", case_link_reset),
     ("backpressure", case_backpressure),
+    ("idle", case_idle),
 ]
 
 
