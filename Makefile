@@ -430,3 +430,15 @@ CI_STEPS += r3-bench
 signoff-r3: $(R3_SOURCES)/applied
 	$(MAKE) --no-print-directory veto-final
 	$(R3_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# power by group and by unit from a sign-off run's instance table and activity;
+# POWER_OUT names the run, by default the revision's own sign-off
+POWER_OUT := $(BUILD)/signoff
+POWER_TABLES := $(BUILD)/power_breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	mkdir -p $(POWER_TABLES)
+	python3 scripts/power_breakdown.py $(POWER_OUT) --out $(POWER_TABLES)
+
