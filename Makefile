@@ -436,9 +436,21 @@ signoff-r3: $(R3_SOURCES)/applied
 POWER_OUT := $(BUILD)/signoff
 POWER_TABLES := $(BUILD)/power_breakdown
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-report
 
 power-breakdown:
 	mkdir -p $(POWER_TABLES)
 	python3 scripts/power_breakdown.py $(POWER_OUT) --out $(POWER_TABLES)
+
+# the flow's report_power on its last database, or on POWER_DB, with the
+# typical parasitics and the activity of the sign-off run in POWER_OUT;
+# POWER_LIBS replaces the kit's typical views
+POWER_DB := $(LAST_DB)
+POWER_LIBS :=
+
+power-report: $(POWER_DB) flow/power_report.tcl
+	mkdir -p $(BUILD)/power_report
+	POWER_DB=$(POWER_DB) POWER_SIGNOFF=$(POWER_OUT) POWER_LIBS="$(POWER_LIBS)" POWER_REPORT=$(BUILD)/power_report/report.json \
+	  $(call run_pnr,flow/power_report.tcl,$(BUILD)/power_report/power.log)
+	grep -A12 '^Group' $(BUILD)/power_report/power.log
 
