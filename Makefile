@@ -436,7 +436,7 @@ signoff-r3: $(R3_SOURCES)/applied
 POWER_OUT := $(BUILD)/signoff
 POWER_TABLES := $(BUILD)/power_breakdown
 
-.PHONY: power-breakdown power-report
+.PHONY: power-breakdown power-report power-idle veto-power-idle
 
 power-breakdown:
 	mkdir -p $(POWER_TABLES)
@@ -454,3 +454,25 @@ power-report: $(POWER_DB) flow/power_report.tcl
 	  $(call run_pnr,flow/power_report.tcl,$(BUILD)/power_report/power.log)
 	grep -A12 '^Group' $(BUILD)/power_report/power.log
 
+# sign-off's power on the idle run, and its breakdown. POWER_LAYOUT names a
+# whole build folder, such as a release's, whose synthesized netlist and final
+# layout are copied into BUILD first; each revision takes its own sub-folder
+# of it. Without it the revision's own final layout is used.
+IDLE_CONFIG = $(CONFIG:%.toml=%_idle.toml)
+POWER_LAYOUT :=
+IDLE_SOURCE = $(POWER_LAYOUT)$(patsubst build%,%,$(BUILD))
+
+ifeq ($(POWER_LAYOUT),)
+power-idle: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+else
+power-idle:
+	mkdir -p $(BUILD)/synth $(BUILD)/final
+	cp $(IDLE_SOURCE)/synth/$(TOP).v $(SYNTH_NETLIST)
+	cp $(IDLE_SOURCE)/final/$(TOP).def $(FINAL_DEF)
+	cp $(IDLE_SOURCE)/final/$(TOP).gds $(FINAL_GDS)
+endif
+	signoff run $(IDLE_CONFIG) --only power -j 4 --out $(BUILD)/signoff_idle
+	$(MAKE) --no-print-directory power-breakdown POWER_OUT=$(BUILD)/signoff_idle POWER_TABLES=$(BUILD)/power_breakdown_idle
+
+veto-power-idle: $(VETO_SOURCES)/applied
+	$(VETO_MAKE) power-idle
