@@ -248,11 +248,21 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 62,604
      - 1,108,462
+   * - 015 power breakdown of release 1.3 (run 014's sign-off outputs; idle run on its layouts)
+     - a545854
+     - analysis: power by group and unit; idle power 24.61 mW (base), 26.46 mW (final)
+     -
+     -
+     -
+     -
+     -
+     - 55,002 / 62,604
+     -
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
-``014_release.rst``; ``correlation/`` holds the flow
+``014_release.rst``, ``015_power_breakdown.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.
