@@ -26,7 +26,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .ans_valid(ans_valid),
      .ans_data(ans_data),
      .ans_ready(ans_ready)
-@@ -233,6 +237,8 @@
+@@ -235,6 +239,8 @@
      .head_trim(head_trim),
      .head_min_hits(head_min_hits),
      .head_span_min(head_span_min),
@@ -35,7 +35,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .head_take(head_take),
      .queue_drops(queue_drops)
    );
-@@ -262,6 +268,8 @@
+@@ -264,6 +270,8 @@
      .head_trim(head_trim),
      .head_min_hits(head_min_hits),
      .head_span_min(head_span_min),
@@ -44,7 +44,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .head_take(head_take),
      .rd_req(store_rd_req),
      .rd_word(store_rd_word),
-@@ -273,7 +281,8 @@
+@@ -275,7 +283,8 @@
      .rec_ready(rec_ready),
      .fit_drops(fit_drops),
      .fit_rejects(fit_rejects),
@@ -775,7 +775,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
 diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
 --- a/rtl/cmt_peak_queue.sv
 +++ b/rtl/cmt_peak_queue.sv
-@@ -30,6 +30,8 @@
+@@ -31,6 +31,8 @@
    output logic [7:0] head_trim,
    output logic [8:0] head_min_hits,
    output logic [13:0] head_span_min,
@@ -784,7 +784,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    input  logic head_take,
    output logic [15:0] queue_drops
  );
-@@ -50,7 +52,7 @@
+@@ -51,7 +53,7 @@
    logic capture;
  
    assign is_marker = bc_valid && bc_type == TYPE_MARKER;
@@ -793,7 +793,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    assign capture = is_marker || is_setting;
  
    // no setting here is wider than 16 bits
-@@ -62,7 +64,7 @@
+@@ -63,7 +65,7 @@
    // Markers and setting writes wait here from edge 2 until edge 12. A slot lasts
    // at least 4 cycles, so at most three of them are ever in flight.
    logic pending_marker [PENDING];
@@ -802,7 +802,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    logic [20:0] pending_payload [PENDING];
    logic [1:0] pending_age [PENDING];
    logic [1:0] write_index;
-@@ -71,7 +73,7 @@
+@@ -72,7 +74,7 @@
    logic due;
    logic snapshot;
    logic due_marker;
@@ -811,7 +811,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    logic [20:0] due_payload;
    logic [1:0] due_age;
  
-@@ -127,7 +129,7 @@
+@@ -128,7 +130,7 @@
          pending_age[i] <= '0;
        end else if (capture && write_index == 2'(i)) begin
          pending_marker[i] <= is_marker;
@@ -820,22 +820,22 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
          pending_payload[i] <= is_marker ? {ring_fill, ring_addr} : {5'd0, bc_data[15:0]};
          pending_age[i] <= '0;
        end else if (hit_written && pending_age[i] != 2'd3) begin
-@@ -141,6 +143,8 @@
+@@ -142,6 +144,8 @@
    logic [7:0] trim;
    logic [8:0] min_hits;
    logic [13:0] span_min;
 +  logic [8:0] veto_ratio;
 +  logic veto_drop;
+   logic settings_clk;
  
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -148,12 +152,18 @@
+   cmt_clock_gate u_settings_gate (
+@@ -157,12 +161,18 @@
        trim <= RESET_TRIM;
        min_hits <= RESET_MIN_HITS;
        span_min <= RESET_SPAN_MIN;
 +      veto_ratio <= '0;
 +      veto_drop <= 1'b0;
-     end else if (due && !due_marker) begin
+     end else begin
        case (due_select)
 -        2'd0: band <= due_payload[15:0];
 -        2'd1: trim <= due_payload[7:0];
@@ -852,7 +852,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
        endcase
      end
    end
-@@ -215,6 +225,8 @@
+@@ -238,6 +248,8 @@
    logic [7:0] release_trim;
    logic [8:0] release_min_hits;
    logic [13:0] release_span_min;
@@ -861,7 +861,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
    logic [LANES-1:0] insert_step;
  
    assign batch_valid = snapshot && |list_valid;
-@@ -233,6 +245,8 @@
+@@ -256,6 +268,8 @@
        release_trim <= RESET_TRIM;
        release_min_hits <= RESET_MIN_HITS;
        release_span_min <= RESET_SPAN_MIN;
@@ -870,7 +870,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
        insert_step <= '0;
      end else begin
        assert (!batch_valid || insert_step[LANES-2:0] == '0);
-@@ -246,6 +260,8 @@
+@@ -269,6 +283,8 @@
          release_trim <= trim;
          release_min_hits <= min_hits;
          release_span_min <= span_min;
@@ -879,7 +879,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
        end else begin
          release_age <= age_step(release_age, hit_written);
        end
-@@ -316,6 +332,8 @@
+@@ -348,6 +364,8 @@
    logic [7:0] queue_trim [DEPTH];
    logic [8:0] queue_min_hits [DEPTH];
    logic [13:0] queue_span_min [DEPTH];
@@ -888,7 +888,7 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
  
    // a take at the same edge frees a place for the insertion
    assign pop = head_take && head_valid;
-@@ -351,6 +369,8 @@
+@@ -403,6 +421,8 @@
          queue_trim[i] <= '0;
          queue_min_hits[i] <= '0;
          queue_span_min[i] <= '0;
@@ -897,25 +897,25 @@ diff -ruN a/rtl/cmt_peak_queue.sv b/rtl/cmt_peak_queue.sv
        end else if (accept && tail == 4'(i)) begin
          queue_angle[i] <= new_angle;
          queue_rho[i] <= new_rho;
-@@ -364,6 +384,8 @@
+@@ -415,6 +435,8 @@
          queue_trim[i] <= release_trim;
          queue_min_hits[i] <= release_min_hits;
          queue_span_min[i] <= release_span_min;
 +        queue_veto_ratio[i] <= release_veto_ratio;
 +        queue_veto_drop[i] <= release_veto_drop;
-       end else if (pop) begin
+       end else begin
          queue_angle[i] <= queue_angle[NEXT];
          queue_rho[i] <= queue_rho[NEXT];
-@@ -377,6 +399,8 @@
+@@ -427,6 +449,8 @@
          queue_trim[i] <= queue_trim[NEXT];
          queue_min_hits[i] <= queue_min_hits[NEXT];
          queue_span_min[i] <= queue_span_min[NEXT];
 +        queue_veto_ratio[i] <= queue_veto_ratio[NEXT];
 +        queue_veto_drop[i] <= queue_veto_drop[NEXT];
-       end else begin
-         queue_age[i] <= age_step(queue_age[i], hit_written);
        end
-@@ -396,5 +420,7 @@
+     end
+   end
+@@ -444,5 +468,7 @@
    assign head_trim = queue_trim[0];
    assign head_min_hits = queue_min_hits[0];
    assign head_span_min = queue_span_min[0];

@@ -161,6 +161,7 @@ module alewife_cmt #(
       .mem_clk(core_clk),
       .rst_n(core_rst_sync_n),
       .test_mode(test_mode),
+      .scan_en(scan_en),
       .bc_valid(bc_valid[lane / 2]),
       .bc_type(bc_type[(lane / 2) * 2 +: 2]),
       .bc_data(bc_data[(lane / 2) * 32 +: 32]),
@@ -208,6 +209,7 @@ module alewife_cmt #(
   ) u_peak_queue (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .bc_valid(bc_valid[STORE_COPY]),
     .bc_type(bc_type[STORE_COPY * 2 +: 2]),
     .bc_data(bc_data[STORE_COPY * 32 +: 32]),
@@ -291,7 +293,8 @@ module alewife_cmt #(
     .cand_data(cand_data),
     .cand_kind(cand_kind),
     .cand_valid(cand_valid),
-    .cand_ready(cand_ready)
+    .cand_ready(cand_ready),
+    .scan_en(scan_en)
   );
 
   // chains are stitched after placement

@@ -12,7 +12,8 @@ module cmt_link_out (
   output logic [63:0] cand_data,
   output logic cand_kind,
   output logic cand_valid,
-  input  logic cand_ready
+  input  logic cand_ready,
+  input  logic scan_en
 );
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
@@ -35,7 +36,7 @@ module cmt_link_out (
   logic [3:0] write_gray;
   logic [3:0] read_binary;
   logic [3:0] read_gray;
-  logic [64:0] storage [8];
+  logic [7:0][64:0] storage;  // packed, because each word has a clock gate of its own and must stay flops
 
   // crossings
   logic request_seen;
@@ -138,9 +139,21 @@ module cmt_link_out (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write_enable) begin
-      storage[write_binary[2:0]] <= write_word;
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = write_enable && write_binary[2:0] == 3'(word);
+
+    cmt_clock_gate u_gate (
+      .clk_in(core_clk),
+      .enable(word_write),
+      .test_enable(scan_en),
+      .clk_out(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[word] <= write_word;
     end
   end
 

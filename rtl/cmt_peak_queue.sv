@@ -5,6 +5,7 @@ module cmt_peak_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic bc_valid,
   input  logic [1:0] bc_type,
   input  logic [31:0] bc_data,
@@ -141,14 +142,22 @@ module cmt_peak_queue
   logic [7:0] trim;
   logic [8:0] min_hits;
   logic [13:0] span_min;
+  logic settings_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cmt_clock_gate u_settings_gate (
+    .clk_in(clk),
+    .enable((due && !due_marker) || !rst_n),
+    .test_enable(scan_en),
+    .clk_out(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       band <= RESET_BAND;
       trim <= RESET_TRIM;
       min_hits <= RESET_MIN_HITS;
       span_min <= RESET_SPAN_MIN;
-    end else if (due && !due_marker) begin
+    end else begin
       case (due_select)
         2'd0: band <= due_payload[15:0];
         2'd1: trim <= due_payload[7:0];
@@ -172,30 +181,44 @@ module cmt_peak_queue
     logic [11:0] votes;
     logic held;
     logic keep;
+    logic load;
+    logic list_clk;
 
     assign pos = cross_pos[lane*2 +: 2];
     assign rho = cross_rho[lane*7 +: 7];
     assign votes = cross_count[lane*12 +: 12];
     assign held = list_valid[lane] && !snapshot;
     assign keep = held && (list_pos[lane] != pos || list_rho[lane] != rho) && list_votes[lane] > votes;
+    assign load = cross_valid[lane] && !keep;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         list_valid[lane] <= 1'b0;
+      end else begin
+        list_valid[lane] <= held || cross_valid[lane];
+      end
+    end
+
+    cmt_clock_gate u_gate (
+      .clk_in(clk),
+      .enable(load || !rst_n),
+      .test_enable(scan_en),
+      .clk_out(list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge rst_n) begin
+      if (!rst_n) begin
         list_pos[lane] <= '0;
         list_rho[lane] <= '0;
         list_votes[lane] <= '0;
         list_cos[lane] <= '0;
         list_sin[lane] <= '0;
       end else begin
-        list_valid[lane] <= held || cross_valid[lane];
-        if (cross_valid[lane] && !keep) begin
-          list_pos[lane] <= pos;
-          list_rho[lane] <= rho;
-          list_votes[lane] <= votes;
-          list_cos[lane] <= cross_cos[lane*16 +: 16];
-          list_sin[lane] <= cross_sin[lane*16 +: 16];
-        end
+        list_pos[lane] <= pos;
+        list_rho[lane] <= rho;
+        list_votes[lane] <= votes;
+        list_cos[lane] <= cross_cos[lane*16 +: 16];
+        list_sin[lane] <= cross_sin[lane*16 +: 16];
       end
     end
   end
@@ -252,15 +275,24 @@ module cmt_peak_queue
     end
   end
 
+  logic release_clk;
+
+  cmt_clock_gate u_release_gate (
+    .clk_in(clk),
+    .enable(batch_valid || !rst_n),
+    .test_enable(scan_en),
+    .clk_out(release_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_release
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge release_clk or negedge rst_n) begin
       if (!rst_n) begin
         release_pos[lane] <= '0;
         release_rho[lane] <= '0;
         release_votes[lane] <= '0;
         release_cos[lane] <= '0;
         release_sin[lane] <= '0;
-      end else if (batch_valid) begin
+      end else begin
         release_pos[lane] <= list_pos[lane];
         release_rho[lane] <= list_rho[lane];
         release_votes[lane] <= list_votes[lane];
@@ -334,10 +366,31 @@ module cmt_peak_queue
     end
   end
 
+  // entry ages count on every written hit, so they stay on the free clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
     localparam int NEXT = i < DEPTH - 1 ? i + 1 : i;
+    logic entry_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_age[i] <= '0;
+      end else if (accept && tail == 4'(i)) begin
+        queue_age[i] <= age_step(release_age, hit_written);
+      end else if (pop) begin
+        queue_age[i] <= age_step(queue_age[NEXT], hit_written);
+      end else begin
+        queue_age[i] <= age_step(queue_age[i], hit_written);
+      end
+    end
+
+    cmt_clock_gate u_gate (
+      .clk_in(clk),
+      .enable((accept && tail == 4'(i)) || pop || !rst_n),
+      .test_enable(scan_en),
+      .clk_out(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_angle[i] <= '0;
         queue_rho[i] <= '0;
@@ -346,7 +399,6 @@ module cmt_peak_queue
         queue_sin[i] <= '0;
         queue_end[i] <= '0;
         queue_fill[i] <= '0;
-        queue_age[i] <= '0;
         queue_band[i] <= '0;
         queue_trim[i] <= '0;
         queue_min_hits[i] <= '0;
@@ -359,12 +411,11 @@ module cmt_peak_queue
         queue_sin[i] <= new_sin;
         queue_end[i] <= release_end;
         queue_fill[i] <= release_fill;
-        queue_age[i] <= age_step(release_age, hit_written);
         queue_band[i] <= release_band;
         queue_trim[i] <= release_trim;
         queue_min_hits[i] <= release_min_hits;
         queue_span_min[i] <= release_span_min;
-      end else if (pop) begin
+      end else begin
         queue_angle[i] <= queue_angle[NEXT];
         queue_rho[i] <= queue_rho[NEXT];
         queue_votes[i] <= queue_votes[NEXT];
@@ -372,13 +423,10 @@ module cmt_peak_queue
         queue_sin[i] <= queue_sin[NEXT];
         queue_end[i] <= queue_end[NEXT];
         queue_fill[i] <= queue_fill[NEXT];
-        queue_age[i] <= age_step(queue_age[NEXT], hit_written);
         queue_band[i] <= queue_band[NEXT];
         queue_trim[i] <= queue_trim[NEXT];
         queue_min_hits[i] <= queue_min_hits[NEXT];
         queue_span_min[i] <= queue_span_min[NEXT];
-      end else begin
-        queue_age[i] <= age_step(queue_age[i], hit_written);
       end
     end
   end

@@ -5,6 +5,7 @@ module cmt_vote_lane #(
   input  logic mem_clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic bc_valid,
   input  logic [1:0] bc_type,
   input  logic [31:0] bc_data,
@@ -37,6 +38,8 @@ module cmt_vote_lane #(
 
   logic signed [15:0] cos_coef [4];
   logic signed [15:0] sin_coef [4];
+  logic cos_clk;
+  logic sin_clk;
 
   logic [11:0] threshold;
   logic [1:0] decay;
@@ -135,19 +138,39 @@ module cmt_vote_lane #(
   end
 
   // coefficients and their readback
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The coefficients load only at their own writes, so their gates sit on the
+  // free clock beside the lane's gate rather than behind it.
+  cmt_clock_gate u_cos_gate (
+    .clk_in(mem_clk),
+    .enable(cos_write || !rst_n),
+    .test_enable(scan_en),
+    .clk_out(cos_clk)
+  );
+
+  cmt_clock_gate u_sin_gate (
+    .clk_in(mem_clk),
+    .enable(sin_write || !rst_n),
+    .test_enable(scan_en),
+    .clk_out(sin_clk)
+  );
+
+  always_ff @(posedge cos_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         cos_coef[k] <= '0;
+      end
+    end else begin
+      cos_coef[bc_address[1:0]] <= bc_data[15:0];
+    end
+  end
+
+  always_ff @(posedge sin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
         sin_coef[k] <= '0;
       end
     end else begin
-      if (cos_write) begin
-        cos_coef[bc_address[1:0]] <= bc_data[15:0];
-      end
-      if (sin_write) begin
-        sin_coef[bc_address[1:0]] <= bc_data[15:0];
-      end
+      sin_coef[bc_address[1:0]] <= bc_data[15:0];
     end
   end
 
