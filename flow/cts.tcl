@@ -98,6 +98,45 @@ foreach gate [$block getInsts] {
     }
   }
 }
+
+# The tree builder keeps its buffers out of the exclusive fitter region, so a
+# buffer whose loads all lie in the region stood outside it with long wires
+# in (the output FIFO's leaves up to 400 um from their flops). Such buffers
+# join the region at their loads' centre, from the leaves upward.
+proc region_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set groups [lsort -unique [lmap load $loads {$load getGroup}]]
+    if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+    [lindex $groups 0] addInst $inst
+    incr moved
+  }
+  return $moved
+}
+while {[set moved [region_buffers]] > 0} {
+  puts "clock buffers moved into the fitter region: $moved"
+}
 detailed_placement
 estimate_parasitics -placement
 

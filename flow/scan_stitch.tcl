@@ -222,6 +222,12 @@ while {[llength $sinks] > $scan_fanout} {
     foreach sink $group {
       [lindex $sink 2] connect $net
     }
+    # a buffer for the fitter region's flops joins the region, or legalization
+    # pushes it out and its wires cross the region's edge
+    set member_groups [lsort -unique [lmap sink $group {[[lindex $sink 2] getInst] getGroup}]]
+    if {[llength $member_groups] == 1 && [lindex $member_groups 0] ne "NULL"} {
+      [lindex $member_groups 0] addInst $buffer
+    }
     lappend drivers [list [lindex $nearest 0] [lindex $nearest 1] [$buffer findITerm A]]
     incr buffers
   }
