@@ -423,3 +423,89 @@ gives the case, the fix and the test or run that covers it.
      - Bench of revision 3, seen to fail against the revision 2 model;
        run 013: sign-off of revision 3 with its frozen figures; run 014:
        the same from a clean checkout, and with ``--release``
+
+Release 1.4 review
+------------------
+
+Release 1.4 cuts power with clock gates on registers that rest (design
+plan, Power). Each gate is an RTL instance of ``cmt_clock_gate`` and the
+only enable of its registers. The cases below were worked against that
+change; the release 1.3 review items on the reset tree and clock slew
+follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A pop shifts every queue entry at once. An entry gate opened only by
+       an insertion at that entry leaves a stale candidate behind the head
+       after a pop.
+     - serious
+     - Each entry's gate opens on an insertion at that entry or on any
+       pop.
+     - ``ordering``, ``burst``, ``tracks``, ``workload`` (every candidate
+       compared in order); mutants of the entry enables
+   * - P2
+     - An entry's age counts on every written hit while the entry waits.
+       Behind the entry's gate it would freeze, and a fit could start on a
+       window that the ring has already overwritten.
+     - serious
+     - The ages stay on the free clock, in a block of their own; the rest
+       of the entry is gated.
+     - ``burst`` (drops by age)
+   * - P3
+     - A register with an asynchronous reset behind a closed gate keeps its
+       start value in a two-state simulation when the reset is low from
+       time zero, because the reset never has an edge. The lanes'
+       coefficients read back their start values after the first reset of
+       ``reset_both`` with random start values.
+     - serious
+     - Every gate of registers with a reset also opens while the reset is
+       asserted, as the gates of release 1.3 do.
+     - Both ``reset_both`` runs (random start values)
+   * - P4
+     - The output FIFO words were one array written at a pointer. With a
+       gate for each word the array has eight write clocks, a memory
+       reader no longer maps it to flops, and sign-off's mutant prover
+       could not model the design.
+     - minor
+     - The words are a packed array, each word a register of its own.
+     - Mutants of the base and the final revision (prover runs, two
+       proved equivalent)
+   * - P5
+     - The link side reads a word once the synchronized write pointer
+       covers it. The word's gate must load it at the edge that moves the
+       pointer, not later.
+     - serious
+     - The gate's enable is the write at that word, the same term that
+       moves the pointer, so word and pointer change at one edge as before.
+     - ``backpressure``, ``link_reset``, ``workload``; crossings check
+   * - P6
+     - A coefficient written while hits are in flight must reach the
+       lane's input register at the same edge as before, and a write of a
+       cosine must leave the sines alone.
+     - minor
+     - One gate for the cosines and one for the sines, each opened by a
+       write of its kind, on the free clock, so the coefficient registers
+       change at the write's edge as in release 1.3.
+     - ``readback``, ``tracks``
+   * - P7
+     - A gated register stalls its scan chain in shift if its gate's test
+       pin is not driven.
+     - serious
+     - ``scan_en`` is the test enable of every gate.
+     - Own scan shift check through all eight chains
+   * - P8
+     - The first form kept each register's own enable beside its gate. The
+       enable inside was then redundant, and a mutant that stuck it at one
+       changed nothing (five control survivors, 13 of 20 caught).
+     - minor
+     - The gate is the registers' only enable, so a wrong enable shows in
+       the data.
+     - Mutants of the base revision: 19 of 20 control mutants caught

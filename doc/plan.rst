@@ -951,3 +951,99 @@ tree and routing repair by the constraints, the ECO repairs the patch's nets,
 and the fix stage frees any routed net over the limit for repair beside the
 nets at macro pins.
 
+
+Power
+-----
+
+Sign-off's power on the workload run was 83.6 mW for the base revision and
+87.9 mW for the final revision in release 1.3 (run 014), and the power goals
+of release 1.4 ask for 10% less in every revision, with the same workload
+and every other figure held. Run 015 breaks that power down by group and by
+unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (base revision, run 014)
+     - mW
+     - Cause
+   * - Registers
+     - 33.8
+     - Clock pin energy of 8,722 flops. 1,952 of the peak queue's 1,972 and
+       all 630 of the output link's toggle in under 2% of the cycles but are
+       clocked in every cycle.
+   * - SRAM macros
+     - 29.4
+     - Reads and writes of the banks, one of each per vote and per scrub
+       word. The chip enables are high only on those cycles.
+   * - Clock network
+     - 17.3
+     - 2,195 tree cells, leaves of at most eight registers (the kit's fanout
+       limit), about 1,700 of them buf_4.
+   * - Combinational logic
+     - 3.0
+     - Mostly the lanes' rho products and the fitter, both behind their
+       clock gates.
+   * - Leakage
+     - 0.01
+     -
+
+Idle power (both clocks running, the block configured, no hits) is
+24.6 mW, of which the peak queue draws 12.9 mW and the output link 5.1 mW
+with their share of the tree. The lanes and the fitter already stop behind
+their gates and draw under 0.1 mW.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause in the breakdown
+     - Expected saving
+   * - A clock gate for each candidate queue entry (enabled by an insertion
+       at that entry or a pop), for each lane's entry list (enabled by a
+       vote that the list takes), for the release buffer (enabled by a
+       batch) and for the fitter settings (enabled by a setting that falls
+       due). The entry ages count on every written hit and stay on the free
+       clock.
+     - 1,952 quiet registers, 9.4 mW, and about 380 leaf buffers
+     - 9 to 11 mW
+   * - A clock gate for each word of the output FIFO, enabled by the write
+       at that word. The words are a packed array, so that they stay flops
+       under separate gates.
+     - 520 quiet registers, 2.4 mW
+     - 2 to 3 mW
+   * - Two clock gates in each lane, for the cosine and for the sine
+       coefficients, on the free clock beside the lane's gate and enabled by
+       a write of that kind.
+     - 768 registers clocked while the lane runs, 2.8 mW
+     - 2 to 3 mW
+
+Each gate is the only enable of its registers, so that a wrong enable shows
+in the data, and each is also open while the reset is asserted, because
+registers that stay unclocked while the reset is already low at start-up
+keep their start value in simulation. ``scan_en`` is the test enable of every
+gate, as for the gates of release 1.3. The design review table lists each
+change with its hazard and the test that covers it.
+
+Looked at and left
+~~~~~~~~~~~~~~~~~~
+
+- SRAM accesses. A bank is enabled only for a vote or a scrub, and the hit
+  store only for a write or a replay read, so there are no idle accesses to
+  remove. The banks' 28.5 mW are the votes themselves.
+- Operand isolation of the lanes' products and the fitter's arithmetic.
+  Both sit behind clock gates that stop them when idle, and in the workload
+  the lane pipeline holds a valid position in nearly every cycle, so
+  isolation would save a part of the 3 mW of logic at the cost of a gate
+  on each operand.
+- The broadcast registers (1.0 mW) and the 131 spare flops (0.66 mW) stay
+  on the free clock. The spares' clock keeps them usable by a change of the
+  metal layers.
+- The clock tree. Its leaves are already at the fanout limit of eight.
+  The gates above cut its switching where their registers rest.
+- Sizing. Repair buffers and upsized cells on paths with slack are a small
+  part of the 3 mW of logic; power recovery by downsizing is left until
+  the gates are in, and is judged against the setup margin that remains.
