@@ -156,8 +156,126 @@ puts "tie cells: [share_ties $tie_fanout]"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# electrical repair: the reset nets, wires stretched by the spread of the lanes, and
-# test_mode, whose case analysis would otherwise leave it unbuffered
+# Reset trees: each synchronizer's output, after its test mux, reaches its loads
+# through buffers of at most reset_fanout loads, clustered by place level by
+# level, and one root beside the mux. They are built ahead of the first repair
+# and are dont_touch: left to repair, the core reset reached the fitter through
+# a chain of about thirty buffers.
+proc region_containing {x y} {
+  set group [[ord::get_db_block] findGroup $::region_name]
+  if {$group eq "NULL"} {
+    return NULL
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $group
+    }
+  }
+  return NULL
+}
+
+proc reset_buffer {master_name name x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group [region_containing $x $y]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  # a net named like its buffer would share the buffer's index in a SPEF
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $buffer
+}
+
+proc reset_tree {sync} {
+  set block [ord::get_db_block]
+  set stage2 NULL
+  foreach inst [$block getInsts] {
+    if {[string match $sync.stage2* [$inst getName]]} {
+      set stage2 $inst
+    }
+  }
+  if {$stage2 eq "NULL"} {
+    error "$sync has no second stage"
+  }
+  set mux NULL
+  foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+    if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq "NULL"} {
+    error "$sync has no test mux after its second stage"
+  }
+  set root_net [[$mux findITerm X] getNet]
+
+  # loads through any buffers that placement left
+  set loads {}
+  set nets [list $root_net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  set name [string map {u_ ""} $sync]_tree
+  set items [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y $iterm
+  }]
+  set stages {}
+  set buffers {}
+  for {set level 0} {[llength $items] > $::reset_fanout} {incr level} {
+    set master [expr {$level == 0 ? $::reset_leaf_buffer : $::reset_buffer}]
+    set next {}
+    set part 0
+    foreach group [split_groups $items $::reset_fanout] {
+      lassign [nearest_member $group] x y
+      set buffer [reset_buffer $master ${name}_${level}_$part $x $y [lmap item $group {lindex $item 2}]]
+      lappend buffers $buffer
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr part
+    }
+    lappend stages $part
+    set items $next
+  }
+  lassign [$mux getLocation] x y
+  set root [reset_buffer $::reset_buffer ${name}_root $x $y [lmap item $items {lindex $item 2}]]
+  [$root findITerm A] connect $root_net
+  # the mux's own net stays free, because the final revision's ECO enters its trees there
+  foreach buffer [concat $buffers [list $root]] {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+  }
+  puts "reset tree $sync: [llength $loads] loads, buffers a level $stages 1, from [$mux getName]"
+}
+
+foreach sync $reset_synchronizers {
+  reset_tree $sync
+}
+
+# electrical repair: wires stretched by the spread of the lanes, and test_mode,
+# whose case analysis would otherwise leave it unbuffered
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -81,6 +81,10 @@ set scan_fanout 8
 
 # placement
 set tie_fanout 8
+set reset_synchronizers {u_core_reset u_link_reset}
+set reset_fanout 8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_buffer sg13g2_buf_8
 set rc_script [file join [file dirname [info script]] rc.tcl]
 set signal_layers Metal2-Metal5
 set place_density 0.50
