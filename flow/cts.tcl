@@ -17,6 +17,7 @@ read_sdc $func_sdc
 source $rc_script
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -78,6 +79,31 @@ clock_tree_synthesis \
   -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
   {*}$cts_tool_args
+
+# Inner tree buffers are at least clock_inner_buffer. The final revision's ECO
+# hangs its subtrees on inner nets and never grows a start cell that has no
+# room: an sg13g2_buf_4 two levels down that took one slewed 0.196 ns, and its
+# branch 0.214 ns.
+set upsized 0
+set inner_master [$db findMaster $clock_inner_buffer]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getWidth] >= [$inner_master getWidth]} {
+    continue
+  }
+  set inner 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_*buf* [[[$iterm getInst] getMaster] getName]] &&
+        [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+      set inner 0
+      break
+    }
+  }
+  if {$inner} {
+    $inst swapMaster $inner_master
+    incr upsized
+  }
+}
+puts "clock tree: $upsized inner buffers upsized to $clock_inner_buffer"
 
 # The tree builder keeps its buffers out of the exclusive fitter region, so
 # the fitter's gate drove its root buffer 240 um away and its output slewed

@@ -9,6 +9,7 @@ set backend_threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
+set clock_inner_buffer sg13g2_buf_8
 set cluster_size 8
 set cluster_diameter 60
 set clock_slew 0.20
