@@ -157,6 +157,7 @@ signoff: signoff-base signoff-veto signoff-r3
 # its routed netlist and final layout
 signoff-base: all final views-$(REVISION) $(LAST_NETLIST)
 	$(MAKE) --no-print-directory scan-check reset-check SCAN_NETLIST=$(LAST_NETLIST) RESET_NETLIST=$(LAST_NETLIST)
+	$(MAKE) --no-print-directory clock-slew-check
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FINAL_DEF) --gds $(FINAL_GDS) --top $(TOP) \
 	  | tee $(BUILD)/final/floorplan_check.txt
@@ -232,6 +233,13 @@ $(BUILD)/floorplan_check/report.txt: $(STAMPS)/floorplan_check.sha256
 	mv $@.new $@
 
 FORCE:
+
+# every clock net of the last layout within the flow's slew target at the slow corner
+.PHONY: clock-slew-check
+
+clock-slew-check: $(LAST_DB) scripts/clock_slew.py
+	python3 scripts/clock_slew.py --settings flow/settings_backend.tcl $(REVISION)=$(BUILD)/$(LAST_STAGE)/clock_slew.rpt \
+	  | tee $(BUILD)/$(LAST_STAGE)/clock_slew_check.txt
 
 # scan shift through every chain of the placed netlist, and a four-state reset
 # run on the RTL and the placed netlist

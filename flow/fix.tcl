@@ -314,5 +314,6 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $fix_to/electrical.rpt
+write_clock_slews $fix_to/clock_slew.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $fix_to/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $fix_to/hold.rpt

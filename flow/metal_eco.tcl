@@ -324,3 +324,4 @@ report_wns
 report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route/electrical.rpt
+write_clock_slews $build_dir/route/clock_slew.rpt

@@ -69,6 +69,44 @@ proc read_corner_parasitics {prefix corners} {
   }
 }
 
+# the worst slew at the loads of every clock net, over the corners, worst first
+proc write_clock_slews {file} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        error "clock net [$net getName]: load [[$iterm getInst] getName] not found in the timer"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    lappend rows [list [$net getName] [[[$driver getInst] getMaster] getName] $loads $worst $worst_pin]
+  }
+  set channel [open $file w]
+  puts $channel "# clock net slew, worst load over the corners (ns); target $::clock_slew"
+  puts $channel "net\tdriver\tloads\tslew_ns\tpin"
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    lassign $row net driver loads slew pin
+    puts $channel [format "%s\t%s\t%d\t%.4f\t%s" $net $driver $loads $slew $pin]
+  }
+  close $channel
+}
+
 # fix stage on the routed database, in percent of the limits and in ns
 set fix_slew_margin 0
 set fix_cap_margin 0
