@@ -15,8 +15,11 @@ set lefs [list \
   $platform/lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/$bank_master.lef \
   $platform/lef/$store_master.lef]
+# Sign-off times the cells with the platform's Liberty (revision 0.1.3), so the
+# flow reads it too. With the kit's (0.1.4), whose delays and pin capacitances
+# are larger, the flow's setup slack lay about 0.3 ns below sign-off's.
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${store_master}_slow_1p08V_125C.lib]
 

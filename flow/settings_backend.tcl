@@ -1,9 +1,11 @@
 # corners
 # the macros have no m40C view, so the fast corner pairs the cells' m40C view with the macros' m55C one
 set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/${store_master}_fast_1p32V_m55C.lib]
+# the common clock path's derate is credited back, as sign-off does (the timer's default)
+set sta_crpr_enabled 1
 set backend_threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 # clock tree
