@@ -582,6 +582,39 @@ cycles of each clock covers the two synchronizer stages with margin; the
 pointer clear after a reset is a request and acknowledge through the
 synchronizers and needs no more time from the reset pin.
 
+Each synchronizer's output, after its test mux, reaches its registers
+through a buffer tree that the placement stage builds before the first
+repair (``flow/place.tcl``). The loads are split by place into groups of
+eight, each driven by an ``sg13g2_buf_4`` at the member nearest the group's
+centre. Those buffers are grouped by eight again under ``sg13g2_buf_8``
+until at most eight remain, and one ``sg13g2_buf_8`` beside the mux drives
+them. The tree's cells and nets are dont_touch, so no later repair
+rebuffers them. The mux's own net is left free, because the final
+revision's ECO enters its own reset trees there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Loads
+     - Buffers a level, leaves first
+     - Stages after the mux
+   * - ``core_rst_sync_n``
+     - 8,108
+     - 1,014, 127, 16, 2, 1
+     - 5
+   * - ``link_rst_sync_n``
+     - 79
+     - 10, 2, 1
+     - 3
+
+The tree is built at placement, not after the clock tree, because
+placement's electrical repair is the first step that buffers the reset
+nets. Left to repair, the core reset became chains of up to 28 buffers, 5.0
+ns from the mux to the fitter at the slow corner (release 1.3). The tree
+takes 1.8 ns, and the worst recovery rises from +2.24 to +5.54 ns in
+functional mode (run 016).
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``cmt_clock_gate``: one per lane
 (enabled while a word or a bank clear is in the lane), one for the fitter
 (enabled while an entry waits or a fit or record is held) and one for the
@@ -602,6 +635,13 @@ the lane channels, the northwest arm, the band under the notch and the gated
 branches (clusters of at most eight, within the kit's fanout limit). The
 macro clock pins hang on four short branches of their own (one per bank pair,
 one for the hit store), so the macros are clocked before the registers.
+Every inner buffer of the tree, one that drives only tree buffers or clock
+gates, is at least an ``sg13g2_buf_8``. The final revision's ECO hangs its
+subtrees on inner nets and never grows a start cell in place, and in release
+1.3 a two-level-down ``sg13g2_buf_4`` that took one left its branch at
+0.214 ns against the flow's 0.2 ns target. With the larger inner buffers
+the worst clock net slews 0.183 ns at the slow corner in the base revision
+and 0.194 ns in the final revision and revision 3 (run 016).
 
 The offset that the macros need is derived at the fast corner, where their
 input hold binds. The fast view's input hold is 0.32 to 0.45 ns, and with
@@ -782,7 +822,8 @@ Placement
 ~~~~~~~~~
 
 Tied inputs share tie cells, eight loads a cell. ``test_mode`` and
-``scan_en`` get buffer trees.
+``scan_en`` get buffer trees, and each reset synchronizer's output its own
+tree by place (see Clocks and resets).
 
 Spare cells
 ~~~~~~~~~~~
@@ -913,12 +954,24 @@ Every stage now sets the cut layers back to the LEF's resistance after the RC
 script (``flow/rc.tcl``), for the estimates and for extraction, and each
 routed stage extracts once and reads a SPEF for each corner with the
 capacitance scaled as sign-off scales it (``write_corner_parasitics`` in
-``flow/settings_backend.tcl``). The flow's slew and capacitance at sign-off's
-worst pins then agree with sign-off's within 2%, and its hold slack at the 20
-worst hold endpoints lies 18 to 27 ps below sign-off's, on the safe side. Its
-setup slack lies 0.27 to 0.36 ns below sign-off's on average, because the
-router applies the derates to the common clock path that sign-off removes;
-that gap is left as margin.
+``flow/settings_backend.tcl``).
+
+Sign-off times the cells with the flow platform's Liberty views (revision
+0.1.3), and the flow reads the same views. With the kit's own (revision
+0.1.4), whose delays and pin capacitances are larger, the flow's setup slack
+lay 0.27 to 0.36 ns below sign-off's (releases 1.2 and 1.3). Both timers
+credit back the derate on the clock path common to launch and capture
+(0.16 ns on release 1.3's worst setup path in the fitter), so that was
+not the cause. The router's own extractor gives about 5% more wire capacitance
+than sign-off's, which leaves the flow's setup slack at sign-off's 20 worst
+endpoints 0.04 ns below sign-off's on average and 0.11 ns at most, and its
+hold slack within 3 ps (run 016). The flow reads clock arrivals about
+0.1 ns later than sign-off at the slow corner, since its arrivals carry the
+late derate. The port budgets count from the mean clock arrival, so an
+input port path can read up to 0.11 ns optimistic in the flow. The flow's
+timer gives the scan enable tree no transition, because ``scan_en`` is
+constant in both modes, so only sign-off judges those nets (1.12 ns worst
+against the 1.25 ns limit, run 016).
 
 The fix stage (``flow/fix.tcl``) runs on the routed database of both
 revisions, in two rounds, each ending in extraction, because a repair's new
@@ -933,7 +986,11 @@ place. New cells that land inside the fitter region join it before
 legalization. The margins
 that release 1.1 kept there (0.45 ns of slew, 15% of capacitance and 0.15 ns of
 extra hold uncertainty at the ECO's new clock subtrees) covered the
-parasitics gap above and are gone.
+parasitics gap above and are gone. The last stage of every layout (the
+fix stage, or the metal-only stage of revision 3) writes the worst slew at
+the loads of each clock net, over both corners, to ``clock_slew.rpt``, and
+``make clock-slew-check`` (``scripts/clock_slew.py``, also run by ``make
+signoff``) fails a layout with any clock net over the 0.2 ns target.
 
 Data transition
 ~~~~~~~~~~~~~~~

@@ -248,11 +248,41 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 62,604
      - 1,108,462
+   * - 016 base revision, reset trees by place, inner clock buffers, platform Liberty
+     - 212bc38
+     - fix stage; sign-off timing groups only
+     - +1.885 / met
+     - 0
+     - +0.077
+     - 0
+     - not run
+     - 54,979
+     - 1,005,018
+   * - 016 final revision (ECO on the run 016 base)
+     - 212bc38
+     - fix stage; sign-off timing groups only
+     - +1.605 / met
+     - 0
+     - +0.055
+     - not read
+     - not run
+     - 61,853
+     - 1,113,145
+   * - 016 revision 3 (metal-only ECO on the run 016 final revision)
+     - 212bc38
+     - metal-only stage; sign-off timing groups only
+     - +1.606 / met
+     - 0
+     - +0.055
+     - not read
+     - not run
+     - 61,853
+     - 1,113,145
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
-``014_release.rst``; ``correlation/`` holds the flow
+``014_release.rst``, ``016_flow_reset_clock.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

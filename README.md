@@ -127,20 +127,25 @@ only when its inputs' content changes.
 
 ## Open items
 
-- The final revision's fix stage leaves one start clock net,
+- Release 1.3's final revision leaves one start clock net,
   `clknet_7_54__f_core_clk`, at 0.214 ns of slew at the slow corner against
-  the flow's 0.2 ns target: the ECO hangs a subtree on it, and its driver
-  has no room to grow in place, which an ECO must not move. Sign-off's
-  clock slew is within its limit (run 013).
+  the flow's 0.2 ns target, because the ECO hangs a subtree above it on a
+  driver that cannot grow in place. Sign-off's clock slew is within its
+  limit (run 013). The flow of run 016 makes every inner tree buffer at
+  least an `sg13g2_buf_8`, and its worst clock net is 0.194 ns in the final
+  revision and revision 3. That flow is not yet signed off.
 - The spare cells' effect on the base revision's setup lies within the
   spread between placements: +1.470 ns without them and +1.701 ns with them
   in the same flow (run 013).
-- The base revision's own reset tree is a chain of about thirty repair
-  buffers from the synchronizer; its worst recovery is +2.239 ns in func
-  mode (run 013). The new registers' trees enter it at its top.
-- The flow's setup slack lies about 0.3 ns below sign-off's, because the
-  router applies the derates to the common clock path that sign-off
-  removes; that gap is left as margin (run 012, Parasitics).
+- In release 1.3 the base revision's own reset reaches the fitter through
+  chains of up to 28 repair buffers, and its worst recovery is +2.239 ns in func
+  mode (run 013). The flow of run 016 builds each reset tree by place before
+  repair (five stages, +5.538 ns). That flow is not yet signed off.
+- In release 1.3 the flow's setup slack lies about 0.3 ns below sign-off's.
+  The cause is the kit's cell Liberty, which the flow read where sign-off
+  reads the platform's, and not the common clock path, which both timers
+  credit back. The flow of run 016 reads the platform's views, and its gap
+  is about 0.04 ns on average (run 016).
 - Not run: the kit's density rules; metal fill is left to the chip
   (TopMetal1 covers about 4.4% against a minimum of 25%). A release run
   leaves out the extra DRC rules, which the ordinary run of the same
