@@ -307,11 +307,14 @@ Failed or not checked
   free, since the ECO connects its trees there.
 - Not run: a whole sign-off of any revision (DRC, LVS, equivalence of the
   routed netlists, power and the frozen check included), the scan shift and
-  four-state reset checks on the routed netlists, and the hand-off views. The
-  placed netlist of the base revision was proved equal to the RTL (eqcheck
-  EQUIVALENT) and the floorplan check passed on the placed DEF. The router
-  reported 67 violations left in every revision, as in release 1.3, whose
-  sign-off DRC was clean.
+  four-state reset checks on the routed netlists, and the hand-off views. On
+  the base revision's placed layout the equivalence check (EQUIVALENT), the
+  early sign-off (4 passed), the floorplan check, the scan shift check and
+  the four-state reset check passed. The router reported 67 violations left
+  in every revision, as in release 1.3, whose sign-off DRC was clean.
+- After the last edits to comments in the settings, the three layouts were
+  built again from the committed flow, and their placed and final DEFs are
+  byte for byte those that the figures above come from.
 - The router ran at 4 threads. A build at the make include's default of 8
   was not compared.
 - The flow cannot see transitions on the scan enable tree: ``scan_en`` is
