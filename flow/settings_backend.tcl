@@ -1,14 +1,17 @@
 # corners
 # the macros have no m40C view, so the fast corner pairs the cells' m40C view with the macros' m55C one
 set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/${store_master}_fast_1p32V_m55C.lib]
+# the common clock path's derate is credited back, as sign-off does (the timer's default)
+set sta_crpr_enabled 1
 set backend_threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
+set clock_inner_buffer sg13g2_buf_8
 set cluster_size 8
 set cluster_diameter 60
 set clock_slew 0.20
@@ -66,6 +69,44 @@ proc read_corner_parasitics {prefix corners} {
   foreach corner $corners {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+}
+
+# the worst slew at the loads of every clock net, over the corners, worst first
+proc write_clock_slews {file} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        error "clock net [$net getName]: load [[$iterm getInst] getName] not found in the timer"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    lappend rows [list [$net getName] [[[$driver getInst] getMaster] getName] $loads $worst $worst_pin]
+  }
+  set channel [open $file w]
+  puts $channel "# clock net slew, worst load over the corners (ns); target $::clock_slew"
+  puts $channel "net\tdriver\tloads\tslew_ns\tpin"
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    lassign $row net driver loads slew pin
+    puts $channel [format "%s\t%s\t%d\t%.4f\t%s" $net $driver $loads $slew $pin]
+  }
+  close $channel
 }
 
 # fix stage on the routed database, in percent of the limits and in ns
