@@ -108,22 +108,37 @@ puts "clock tree: $upsized inner buffers upsized to $clock_inner_buffer"
 # The tree builder keeps its buffers out of the exclusive fitter region, so
 # the fitter's gate drove its root buffer 240 um away and its output slewed
 # 0.29 ns. Each gate's root buffer stands beside the gate, in the gate's group.
+# A gate that drives several buffers, as the small gated trees do, gets a new
+# root buffer beside it, and its leaves stay by their registers.
+set gate_roots 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
   lassign [$gate getLocation] x y
+  set root_x [expr {$x + [[$gate getMaster] getWidth]}]
+  set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {$buffer eq $gate || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-    if {[$gate getGroup] ne "NULL"} {
-      [$gate getGroup] addInst $buffer
+    if {[$iterm getInst] ne $gate} {
+      lappend loads $iterm
     }
   }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    $buffer setLocation $root_x $y
+  } else {
+    set pins [get_pins -of_objects [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction == input"]
+    insert_buffer -load_pins $pins -buffer_cell $clock_inner_buffer \
+      -location [list [expr {double($root_x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name gate_root_buffer_$gate_roots -net_name gate_root_$gate_roots
+    set buffer [$block findInst gate_root_buffer_$gate_roots]
+    incr gate_roots
+  }
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $buffer
+  }
 }
+puts "clock gates given a root buffer: $gate_roots"
 
 # The tree builder keeps its buffers out of the exclusive fitter region, so a
 # buffer whose loads all lie in the region stood outside it with long wires

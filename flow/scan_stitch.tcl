@@ -238,3 +238,9 @@ foreach sink $sinks {
   [lindex $sink 2] connect $enable
 }
 puts "scan enable tree: $buffers buffers in $level levels"
+
+# scan_en is constant in both modes' constraints, so repair sees no slew on
+# the tree and shrank its buffers to drive 1 (1.269 ns at a lane's flops)
+for {set index 0} {$index < $buffers} {incr index} {
+  [$block findInst scan_enable_buffer_$index] setDoNotTouch 1
+}
