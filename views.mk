@@ -153,3 +153,12 @@ clean: clean-views
 
 integration-pins:
 	python3 scripts/pin_table.py --settings flow/settings.tcl --def build/final/$(TOP).def --out doc/integration_pins.rst
+
+# the macros' origins and orientations against another layout, such as a
+# release's final DEF (MACRO_BEFORE); fails where one differs
+.PHONY: macro-origins
+MACRO_BEFORE :=
+
+macro-origins:
+	test -n "$(MACRO_BEFORE)" || { echo "MACRO_BEFORE names the DEF to compare with"; exit 1; }
+	python3 scripts/macro_origins.py $(MACRO_BEFORE) build/final/$(TOP).def
