@@ -61,3 +61,9 @@ reason = "FIFO words are read on link_clk only once the synchronized write point
 # this die); a release run of a block of over 10,000 cells leaves them out.
 [decks]
 extra_rules = true
+
+# release 1.4: sign-off's power on the workload run at least 10% below the
+# 83.6 mW of release 1.3 (design plan, Power)
+[[goal]]
+figure = "power_mw"
+max = 75.2

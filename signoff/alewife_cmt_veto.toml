@@ -76,3 +76,9 @@ extra_rules = true
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# release 1.4: sign-off's power on the workload run at least 10% below the
+# 87.9 mW of release 1.3 (design plan, Power)
+[[goal]]
+figure = "power_mw"
+max = 79.1
