@@ -12,7 +12,7 @@ UNITS = ["u_ingress", "u_broadcast"] + ["g_lane[%d]" % lane for lane in range(6)
 FITTER_PARTS = ["u_pass", "u_reader", "u_multiplier", "u_divider"]
 
 # cells that sign-off and the flow name as clock tree cells
-CLOCK_NAMES = ["clkbuf_*", "clkload*", "*_clock_*buffer*", "clock_repeater_*", "eco_clock_*"]
+CLOCK_NAMES = ["clkbuf_*", "clkload*", "*_clock_*buffer*", "clock_repeater_*", "eco_clock_*", "gate_root_buffer_*"]
 CLOCK_CELLS = ["sg13g2_slgcp_*"]
 MACRO_CELLS = "RM_IHPSG13_*"
 
@@ -325,6 +325,9 @@ class Design:
                 cell = self.cells[cell_name]
                 if pin in cell["clock_pins"] and not cell["clock_gate"]:
                     self.sinks[name] = clock
+                    continue
+                # an antenna diode is a load of the net and drives nothing
+                if fnmatch.fnmatchcase(cell_name, "sg13g2_antenna*"):
                     continue
                 if (cell["clock_gate"] and pin in cell["clock_pins"]) or is_buffer(cell):
                     self.clock_cells[name] = clock
