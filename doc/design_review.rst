@@ -509,3 +509,23 @@ follow them.
      - The gate is the registers' only enable, so a wrong enable shows in
        the data.
      - Mutants of the base revision: 19 of 20 control mutants caught
+   * - P9
+     - The base revision's own reset reached the fitter through a chain of
+       about thirty repair buffers (``u_fitter.intercept[30]``, recovery
+       +2.239 ns in func mode), because placement's repair buffered the net
+       by fanout and slew and the clock tree stage's repair rebuffered it.
+     - minor
+     - Placement builds each reset synchronizer's tree by cluster before the
+       first repair, at most eight loads a buffer, and keeps it from repair
+       (design plan, Clocks and resets). The ECO enters it above, as before.
+     - Run 016: five stages, worst recovery +5.538 ns (func) and +5.246 ns
+       (shift) at the slow corner; run 018: sign-off of the gated layouts
+   * - P10
+     - The ECO hung a subtree on an ``sg13g2_buf_4`` two levels below the
+       root, and the branch below it (``clknet_7_54__f_core_clk``) slewed
+       0.214 ns against the flow's 0.2 ns target.
+     - minor
+     - Every inner buffer of the base tree is at least ``sg13g2_buf_8``, so
+       the ECO's subtrees hang on drivers with headroom; ``make
+       clock-slew-check`` fails a layout with any clock net over the target.
+     - Run 016 and run 018: the clock slew check of every revision
