@@ -95,16 +95,29 @@ if {[llength $chains] != $scan_chains || $link_chain != $core_chains} {
   error "chain $link_chain must be the last of $scan_chains chains"
 }
 
-# no chain may end on a synchronizer's first stage, which would put an unsynchronized
-# flop on a scan output: the last other flop moves to the end
+# a flop that its reset sets, rather than one whose reset pin is tied off
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# No chain may end on a synchronizer's first stage, which would put an
+# unsynchronized flop on a scan output, nor on a flop without a reset, whose
+# scan output would stay unknown after the reset (an output FIFO word did):
+# the last other flop moves to the end.
 set ordered_chains {}
 foreach members $chains {
   set position [expr {[llength $members] - 1}]
-  while {$position >= 0 && [regexp $sync_first_stage [[lindex $members $position] getName]]} {
+  while {$position >= 0 && ([regexp $sync_first_stage [[lindex $members $position] getName]] ||
+                            ![has_reset [lindex $members $position]])} {
     incr position -1
   }
   if {$position < 0} {
-    error "a chain holds only synchronizer first stages"
+    error "a chain holds no flop with a reset that is not a synchronizer first stage"
   }
   set moved [lindex $members $position]
   lappend ordered_chains [concat [lreplace $members $position $position] [list $moved]]
