@@ -415,8 +415,22 @@ proc hang {group_name members names pin kind} {
   set peer [nearest $names $x $y]
   set height [expr {max(1, int(ceil(log([llength $members]) / log($::cluster_size))))}]
   lassign [tree_net [[$peer findITerm $pin] getNet] $height [expr {$::cluster_size - 1}]] net level
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] eco_${kind}_root_$group_name]
+  # A root on a clock gate's own output is a small buffer beside the gate: the
+  # gate drives 1, and its wire out to the new registers slewed 0.40 ns in a
+  # queue entry, a second sg13g2_buf_16 beside it 0.24 ns.
+  set master $::root_buffer
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gate [$driver getInst]
+    lassign [$gate getLocation] x y
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+    set master $::eco_gate_root_buffer
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_${kind}_root_$group_name]
   $root setLocation $x $y
+  if {[info exists gate] && [$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $root
+  }
   $root setPlacementStatus PLACED
   lappend ::eco_new_names [$root getName]
   set hung [odb::dbNet_create $block eco_${kind}_$group_name]

@@ -117,8 +117,9 @@ set fix_hold_margin 0
 set driver_buffer sg13g2_buf_8
 # an ECO's patch is repaired for setup up to the base revision's own slack
 set fix_setup_margin 1.4
-# ECO clock trees
+# ECO clock trees; a root hung on a clock gate's output is small, for the gate's drive
 set eco_clock_cluster_span 400.0
+set eco_gate_root_buffer sg13g2_buf_4
 
 set clock_repeater sg13g2_buf_8
 set clock_repeater_reach 350.0
