@@ -256,10 +256,11 @@ The L has 21 ``VDD`` and 22 ``VSS`` stripes, and the stripes under the notch
 stop at its horizontal inner edge.
 
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
-between the block and the chip. In the sign-off of the base revision (run
-007) the block's own drop, with ideal supplies at its TopMetal1 pins and
-82.0 mW on the workload run, is given below together with the share left to
-the chip's grid and package.
+between the block and the chip. In the sign-off of the base revision of
+release 1.4 (run 018) the block's own drop, with ideal supplies at its
+TopMetal1 pins and 67.1 mW on the workload run, is given below together with
+the share left to the chip's grid and package. Release 1.3 drew 83.6 mW and
+dropped 1.49 mV (run 014).
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +269,34 @@ the chip's grid and package.
      - Block's own drop
      - Left to the chip
    * - ``VDD``
-     - 1.27 mV (0.106%)
-     - 34.73 mV (2.894%)
+     - 1.07 mV (0.089%)
+     - 34.93 mV (2.911%)
    * - ``VSS``
-     - 1.06 mV (0.088%)
-     - 34.94 mV (2.912%)
+     - 1.10 mV (0.091%)
+     - 34.90 mV (2.909%)
+
+The block's power in release 1.4, from sign-off's power group on the typical
+corner (runs 017 and 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base revision
+     - Final revision
+   * - Workload, release 1.4
+     - 67.1 mW
+     - 70.1 mW
+   * - Workload, release 1.3
+     - 83.6 mW
+     - 87.9 mW
+   * - Idle (both clocks running, configured, no hit), release 1.4
+     - 10.7 mW
+     - 11.4 mW
 
 The plan's worst-case estimate is about 131 mW, with every bank reading and
-writing in each cycle, so the chip should size its grid for that figure
-rather than for the workload run.
+writing in each cycle and every register clocked, so the chip should size its
+grid for that figure rather than for the workload run.
 
 Notch keep-out
 --------------

@@ -155,6 +155,10 @@ the scan-enable buffers to drive 1. They are now kept from repair.
      - +0.065
      -
 
+The layout with the region buffers was built twice at once in the same
+build folder, once with four router threads, so its figures stand for that
+state of the sources but may not repeat exactly.
+
 Revision 3 on the last layout changes no cell (frozen check: 0 added,
 removed, moved or resized, 7 nets routed again, 5 of 5 items passed), and
 its setup and hold equal the final revision's.

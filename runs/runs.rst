@@ -288,11 +288,52 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - not run
      - 61,853
      - 1,113,145
+   * - 017 clock gates, base revision (working build; sign-off power, slack, clocks, electrical)
+     - f28f2ea
+     - fix stage; sign-off groups only
+     - +1.382 / met
+     - 0
+     - +0.071
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 018 base revision, whole sign-off with ``--record`` (working build)
+     - 93f5011
+     - sign-off: SIGNOFF PASS with the extra DRC rules
+     - +1.306 / met
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 52,999
+     - 1,006,448
+   * - 018 final revision, whole sign-off with ``--record`` (working build)
+     - 93f5011
+     - sign-off: SIGNOFF PASS with the extra DRC rules
+     - +1.263 / met
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 60,229
+     - 1,118,656
+   * - 018 revision 3, every group but DRC and LVS, with ``--record``
+     - 93f5011
+     - sign-off: every group but DRC and LVS passes
+     - +1.263 / met
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - 60,229
+     - 1,118,656
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
-``014_release.rst``, ``015_power_breakdown.rst``, ``016_flow_reset_clock.rst``; ``correlation/`` holds the flow
+``014_release.rst``, ``015_power_breakdown.rst``, ``016_flow_reset_clock.rst``,
+``017_clock_gates.rst``, ``018_signoff.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

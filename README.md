@@ -18,61 +18,69 @@ specification, Shower veto). Revision 3 is a change of the final revision's
 metal layers alone: a candidate that the veto drops counts in `VETOES` only,
 no longer also in `FIT_REJECTS`, and `ID` reads 3.
 
-<img src="runs/images/alewife_cmt_r3_region.png" width="280" alt="revision 3: placement with the fitter region and the spare cells, those in use in cyan">
+<img src="runs/images/run018_r3_region.png" width="280" alt="revision 3 of release 1.4: placement with the fitter region and the spare cells, those in use in cyan">
 
 Release 1.3 (tag `release-1.3`, design and flow of commit `17aaea7`) is the
 hand-off, signed off from a clean checkout in run 014: `make signoff` gives
 SIGNOFF PASS for all three revisions with the kit's extra DRC rules, and
-`--release` passes on each. Against release 1.2, the spare cells are fixed
-before placement, both modes hold data transitions to 1.25 ns, the final
-revision's ECO places and repairs its patch by timing and builds its new
-registers' reset as a tree, and revision 3 is made from the final revision's
-routed database by rewiring three spare cells, with no cell added, removed,
-moved or resized. Releases 1.2, 1.1 and 1.0 (tags `release-1.2`,
-`release-1.1`, `release-1.0`) are replaced; runs 012, 011 and 009 record
-them.
+`--release` passes on each. Releases 1.2, 1.1 and 1.0 are replaced; runs
+012, 011 and 009 record them.
+
+Release 1.4 is in work on `main`. It keeps the outline, the pins and the
+macro positions and cuts power: clock gates on the registers that rest (the
+peak queue's entries, lists, release buffer and settings, the output FIFO
+words and the lanes' coefficients), each reset tree built by place, and room
+in the clock tree for the final revision's ECO (design plan, Power; runs 015
+to 018). Sign-off's power on the workload run falls from 83.6 to 67.1 mW in
+the base revision and from 87.9 to 70.1 mW in the final revision, against
+goals of 75.2 and 79.1 mW. In the working build (run 018) the base revision
+gives SIGNOFF PASS with the extra DRC rules, the final revision too, and revision 3 passes
+every group but DRC and LVS, which were not run on it. The clean-checkout
+`make signoff` and the release runs are still to do, so release 1.4 is
+neither signed off nor tagged.
 
 ## Targets and results
 
-Figures come from run 014, the clean-checkout `make signoff` of commit
-`29a9beb` (design and flow of `17aaea7`). They equal run 013's, whose
-sign-off runs wrote `runs/signoff.csv` with `--record`. Each timing
-row gives the worst check of one mode and corner as sign-off's report names
-it (figure `setup_slack_func_slow_1p08V_125C_ns` and so on). A row that
-names another source gives it.
+The figures of release 1.4 come from run 018, sign-off in the working build
+of commit `93f5011` (the base and final revisions whole, with `--record`;
+revision 3 without DRC and LVS). Release 1.3's, in parentheses where they
+moved, come from run 014, its clean-checkout `make signoff`. Each timing row
+gives the worst check of one mode and corner as sign-off's report names it
+(figure `setup_slack_func_slow_1p08V_125C_ns` and so on).
 
 | Target | Specification | Base revision | Final revision | Revision 3 | Source |
 |---|---|---|---|---|---|
-| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.701 ns, `hit_valid` into the ingress word | setup +1.607 ns, the fitter pass's `sum_uw` adder (start logic) | setup +1.607 ns, as the final revision | run 014, `setup_slack_func_slow_1p08V_125C_ns` |
-| Hold, func mode | no violation at any corner | +0.091 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner, a spare flop into a scan input) | +0.041 ns (fast corner) | run 014, `hold_slack_func_fast_1p32V_m40C_ns` |
-| Shift mode, slow corner | 25 MHz | +2.116 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | +2.010 ns, recovery from `core_rst_n` | run 014, `setup_slack_shift_slow_1p08V_125C_ns` |
-| Hold, shift mode | no violation at any corner | +0.091 ns (fast corner) | +0.041 ns (fast corner) | +0.041 ns (fast corner) | run 014, `hold_slack_shift_fast_1p32V_m40C_ns` |
-| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.160 ns worst, slow corner | 1.201 ns worst, slow corner | 1.201 ns worst, slow corner | run 014, electrical check |
-| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 014 |
-| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | run 014 |
-| Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | `make latency-check`, `make veto-latency-check`, `make r3-latency-check` |
-| Cells | ceiling 63,000 synthesized; planned 44,971 (run 001) | 44,881 synthesized, 55,002 placed | 48,497 synthesized, 62,604 placed | 48,409 synthesized, 62,604 placed | run 014 |
-| Spare cells | | 131 groups, 1,965 cells, 27,572 um2 | the same cells, in place | the same cells, in place; 3 in use | run 013 |
+| Power | at most 75.2 mW (base), 79.1 mW (final, revision 3) on the workload run, 10% under release 1.3 | 67.1 mW (83.6) | 70.1 mW, veto on (87.9) | 70.1 mW, veto on (87.9) | run 018, `power_mw` goal |
+| Idle power | | 10.7 mW, both clocks running, configured, no hit (24.6) | 11.4 mW (26.5) | not run | run 017, `make power-idle` |
+| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.306 ns, `u_ingress.word_valid` into `hits` (+1.701) | setup +1.263 ns (+1.607) | setup +1.263 ns (+1.607) | run 018, `setup_slack_func_slow_1p08V_125C_ns` |
+| Hold, func mode | no violation at any corner | +0.060 ns, fast corner, `scan_in[4]` into a scan input (+0.091) | +0.061 ns (+0.041) | +0.061 ns (+0.041) | run 018, `hold_slack_func_fast_1p32V_m40C_ns` |
+| Shift mode, slow corner | 25 MHz | +3.529 ns, `core_rst_n` into a queue entry's gate (+2.116) | +3.454 ns (+2.010) | +3.454 ns (+2.010) | run 018, `setup_slack_shift_slow_1p08V_125C_ns` |
+| Reset tree | | 5 stages, 1.99 ns from the synchronizer's mux; recovery +5.281 ns func, +4.926 ns shift, slow corner (+2.239, +2.116) | recovery +5.266 ns func, +4.807 ns shift, slow corner (+2.117, +2.010) | as the final revision | run 018 |
+| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.144 ns worst, slow corner (1.160) | 1.123 ns (1.201) | 1.123 ns (1.201) | run 018, electrical check |
+| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | 0.157 ns worst net; 96.3 ps (102.5) | 0.192 ns worst net; 99.2 ps (0.214 ns; 115.9) | 0.192 ns worst net; 99.2 ps (0.214 ns; 115.9) | `make clock-slew-check`, run 018 |
+| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 018 |
+| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | run 018 |
+| Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | `make latency-check` and its `veto-` and `r3-` forms |
+| Cells | ceiling 63,000 synthesized | 41,093 synthesized, 52,999 placed (44,881, 55,002) | 44,710 synthesized, 60,229 placed (48,497, 62,604) | 44,684 synthesized, 60,229 placed (48,409, 62,604) | run 018 |
+| Clock gates | | 44 (8) | 44 (8) | 44 (8) | synthesized netlist |
+| Spare cells | | 131 groups, 1,965 cells, 27,572 um2 | the same cells, in place | the same cells, in place; 3 in use | run 018 |
 | Revision in `ID` | | 1 (0x0106) | 2 (0x0206), one tie cell a bit | 3 (0x0306) | `readback`, `reset_both` |
-| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | run 014 |
-| Utilization over the L | 50% on the base netlist | 51.8% placed | 55.5% placed (before the fix stage) | 55.6% (the final revision's layout after its fix stage) | `make floorplan-check` and its `veto-` and `r3-` forms |
-| Fitter region | beside the notch, whitespace for the veto | 42.2% of 642,842 um2 | 56.9% of 642,842 um2 (before the fix stage) | 57.5% | the same |
+| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | run 018 |
+| Pins and macros | pin shapes, order and positions, and the seven macros' origins and orientations, as in release 1.3 | `make integration-pins` regenerates `doc/integration_pins.rst` unchanged; `make macro-origins` finds 0 of 7 macros moved | identical shapes, order and ports | identical shapes, order and ports | run 018 (frozen check), run 017 |
+| Utilization | 50% over the L on the base netlist; fitter region beside the notch, whitespace for the veto | 51.1% over the L; region 41.6% of 642,842 um2 | 55.9% over the L; region 59.0% of 642,842 um2 | as the final revision | `make floorplan-check` and its `veto-` form |
 | Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | 0 shapes | `make signoff` |
-| Pins | hit_ west, cand_ on the notch's inner edge, clocks, resets and scan south | as specified | identical shapes, order and ports | identical shapes, order and ports | run 014 (frozen check) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 014 |
-| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | every clock net within the target; 102.5 ps | one start tree net 0.214 ns (listed); 115.9 ps | as the final revision; 115.9 ps | fix stage report, run 014 |
-| Static IR drop | 3% per rail | 0.124% (1.49 mV) | 0.123% (1.47 mV) | 0.123% (1.47 mV) | run 014 |
-| Power | | 83.6 mW on the workload run | 87.9 mW on the workload run, veto on | 87.9 mW on the workload run, veto on | run 014 |
-| DRC, LVS, antenna | clean | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | 0 markers, main and extra rules (862); clean; 0 | run 014 |
-| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.7% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | all pass; coverage 99.3% of lines, 97.1% of branches | run 014 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | SIGNOFF PASS, ordinary with the extra DRC rules, and `--release` | run 014 |
-| ECO | the start's placement kept outside the change | | 13,379 cells added, 5,777 removed, 0 moved, 0 resized; 23,111 nets rerouted | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | run 014 (frozen check) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 018 |
+| Static IR drop | 3% per rail | 0.091% (1.10 mV) (0.124%) | 0.091% (1.10 mV) (0.123%) | 0.091% (0.123%) | run 018 |
+| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | not run; not run; 0 | run 018 |
+| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.6% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.1% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.1% of branches | run 018 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the working build, with the extra DRC rules (release 1.3: PASS, ordinary and `--release`) | SIGNOFF PASS in the working build, with the extra DRC rules (release 1.3: PASS, ordinary and `--release`) | every group but DRC and LVS passes (release 1.3: PASS) | run 018 |
+| ECO | the start's placement kept outside the change | | 12,718 cells added, 5,488 removed, 0 moved, 0 resized; 22,025 nets rerouted (13,379, 5,777, 0, 0; 23,111) | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | run 018 (frozen check) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the base revision, one module per file; `alewife_cmt` is the top, `LANES = 6`; frozen |
+| `rtl/` | SystemVerilog of the base revision, one module per file; `alewife_cmt` is the top, `LANES = 6`; frozen but for release 1.4's clock gates (design review, Release 1.4 review) |
 | `eco/` | the final revision as patches: `veto_rtl.patch` on `rtl/`, `veto_tests.patch` on the model, the case generators and the bench; revision 3 as `r3_rtl.patch` and `r3_tests.patch` on those |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -107,7 +115,8 @@ TopMetal2 checks on each routed layout, writes the hand-off views and runs
 the sign-off command on `signoff/alewife_cmt.toml`,
 `signoff/alewife_cmt_veto.toml` and `signoff/alewife_cmt_r3.toml`, the kit's
 extra DRC rules included; for the three revisions it took 233 minutes on an
-empty `build/` (run 014). `SIGNOFF_FLAGS=--release` applies the release bars,
+empty `build/` (run 014), and the base and final revisions' sign-off runs
+took 71 and 79 minutes in run 018. `SIGNOFF_FLAGS=--release` applies the release bars,
 which leave the extra rules out. `make correlation` and `make
 veto-correlation` compare the flow's timing of a layout with sign-off's.
 Any target of the final revision is `make veto-TARGET` (for example
@@ -118,6 +127,12 @@ the base floorplan instead), and its sources are the base sources with
 `build/veto/src`. Any target of revision 3 is `make r3-TARGET`; its layout
 is the metal-only stage on the final revision's fixed database, and its
 sources add `eco/r3_rtl.patch` and `eco/r3_tests.patch`, in `build/r3/src`.
+`make power-breakdown` splits a sign-off run's power by group and unit,
+`make power-report` gives the flow's own figure on the same activity,
+`make power-idle` runs sign-off's power group on the idle case, `make
+clock-slew-check` fails a layout with a clock net over the flow's 0.2 ns
+target, and `make macro-origins MACRO_BEFORE=DEF` compares the macros'
+origins with another layout's.
 `make views` writes the hand-off views of the base and final revisions
 (`build/views`, `build/veto/views`; see `doc/integration.rst`), and
 `make r3-views-r3` those of revision 3. `make proof-mutant101` proves
@@ -127,25 +142,24 @@ only when its inputs' content changes.
 
 ## Open items
 
-- Release 1.3's final revision leaves one start clock net,
-  `clknet_7_54__f_core_clk`, at 0.214 ns of slew at the slow corner against
-  the flow's 0.2 ns target, because the ECO hangs a subtree above it on a
-  driver that cannot grow in place. Sign-off's clock slew is within its
-  limit (run 013). The flow of run 016 makes every inner tree buffer at
-  least an `sg13g2_buf_8`, and its worst clock net is 0.194 ns in the final
-  revision and revision 3. That flow is not yet signed off.
+- Release 1.4 is not yet signed off from a clean checkout, and its release
+  runs are not run. Revision 3's DRC and LVS were not run in run 018.
+- Sign-off's power figure counts each flop's clock pin energy twice (the
+  kit's state tables and its default table), about 15 mW of the workload
+  power of release 1.3, and weighs the banks' enable pins as independent
+  signals, which puts the banks 10.7 mW low (run 015). The goals are judged
+  on sign-off's figure as it stands; the flow's own figure, which counts
+  the clock pin once, is given beside it in run 015.
+- The clock gates spread the register tree: sign-off's clock skew is
+  1.03 ns in the base revision (0.35 ns in release 1.3), with the fitter's
+  gated tree earliest, and the insertion delay grew by about 0.3 ns. Setup
+  and port skew stay within their limits (run 018).
+- The scan-enable tree is constant in both modes' constraints, so the flow
+  cannot see its slew. Its buffers are kept from repair; sign-off's worst
+  transition on it is within the limit (run 018).
 - The spare cells' effect on the base revision's setup lies within the
   spread between placements: +1.470 ns without them and +1.701 ns with them
   in the same flow (run 013).
-- In release 1.3 the base revision's own reset reaches the fitter through
-  chains of up to 28 repair buffers, and its worst recovery is +2.239 ns in func
-  mode (run 013). The flow of run 016 builds each reset tree by place before
-  repair (five stages, +5.538 ns). That flow is not yet signed off.
-- In release 1.3 the flow's setup slack lies about 0.3 ns below sign-off's.
-  The cause is the kit's cell Liberty, which the flow read where sign-off
-  reads the platform's, and not the common clock path, which both timers
-  credit back. The flow of run 016 reads the platform's views, and its gap
-  is about 0.04 ns on average (run 016).
 - Not run: the kit's density rules; metal fill is left to the chip
   (TopMetal1 covers about 4.4% against a minimum of 25%). A release run
   leaves out the extra DRC rules, which the ordinary run of the same
@@ -155,12 +169,14 @@ only when its inputs' content changes.
   fails it, while synthesis, the equivalence tool and both simulators agree.
   The small case (run 012) is an eight-entry `logic entry_flag [8]` shifted
   toward entry 0 beside a multiplier. The design declares such arrays packed.
-- The base revision's RTL is frozen, so its revision byte is part of the
-  read logic and only the later revisions' can be changed in metal.
-- Three mutants survive in the base revision's draw and four in the final
-  revision's and revision 3's (the same three statements and mutant 101);
-  no input tells them from the design (runs 007 and 012), and mutant 101
-  is proved equal by `make proof-mutant101`. The draw put no mutant on
+- The base revision's revision byte is part of its read logic, so only the
+  later revisions' can be changed in metal.
+- Three mutants survive in each revision's draw of run 018, on the same
+  three statements as in release 1.3 (two registers that the running clock
+  sets during the reset, and mutant 91); no input tells them from the
+  design (runs 007 and 012). Release 1.3's final revision also kept mutant
+  101, which `make proof-mutant101` proves equal; in run 018 sign-off sets
+  its statement's mutant aside by its own analysis. The draw put no mutant on
   revision 3's changed lines; three mutants of the `FIT_REJECTS` enable,
   made by hand in a scratch copy, were each caught by the revision 3 bench.
 - Sign-off's RTL comparison rests on random runs for some compare points
