@@ -257,7 +257,7 @@ stop at its horizontal inner edge.
 
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
 between the block and the chip. In the sign-off of the base revision of
-release 1.4 (run 018) the block's own drop, with ideal supplies at its
+release 1.4 (runs 018 and 019, the same figures) the block's own drop, with ideal supplies at its
 TopMetal1 pins and 67.1 mW on the workload run, is given below together with
 the share left to the chip's grid and package. Release 1.3 drew 83.6 mW and
 dropped 1.49 mV (run 014).
@@ -276,7 +276,7 @@ dropped 1.49 mV (run 014).
      - 34.90 mV (2.909%)
 
 The block's power in release 1.4, from sign-off's power group on the typical
-corner (runs 017 and 018):
+corner (run 019, the release's clean build):
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,11 @@ corner (runs 017 and 018):
      - 83.6 mW
      - 87.9 mW
    * - Idle (both clocks running, configured, no hit), release 1.4
-     - 10.7 mW
-     - 11.4 mW
+     - 10.6 mW
+     - 11.3 mW
+   * - Idle, release 1.3
+     - 24.6 mW
+     - 26.5 mW
 
 The plan's worst-case estimate is about 131 mW, with every bank reading and
 writing in each cycle and every register clocked, so the chip should size its

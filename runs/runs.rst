@@ -328,12 +328,42 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - not run
      - 60,229
      - 1,118,656
+   * - 019 base revision, clean checkout, release
+     - 016afd2 (design and flow of 93f5011)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.306 / met
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 52,999
+     - 1,006,448
+   * - 019 final revision (ECO), clean checkout, release
+     - 016afd2 (design and flow of 93f5011)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.263 / met
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 60,229
+     - 1,118,656
+   * - 019 revision 3 (metal-only ECO), clean checkout, release
+     - 016afd2 (design and flow of 93f5011)
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.263 / met
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 60,229
+     - 1,118,656
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
 ``014_release.rst``, ``015_power_breakdown.rst``, ``016_flow_reset_clock.rst``,
-``017_clock_gates.rst``, ``018_signoff.rst``; ``correlation/`` holds the flow
+``017_clock_gates.rst``, ``018_signoff.rst``, ``019_release.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.
