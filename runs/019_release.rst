@@ -133,6 +133,12 @@ cyan:
      - 12,718, 5,488, 0, 0; 22,025
      - 0, 0, 0, 0; 7
 
+The base revision's reset tree (five stages after the synchronizer's mux,
+1.99 ns to the latest register; recovery +5.281 ns func and +4.926 ns shift
+at the slow corner), the macro origins table and the flow-against-sign-off
+tables are those of run 018, whose layouts these are byte for byte (the
+DEF's sha256; the reports' figures).
+
 Power before and after
 ----------------------
 
