@@ -71,8 +71,9 @@ The base and final revisions' sign-off reports equal run 018's reports of
 the working build in 86 of 87 and 91 of 92 figures; the one that differs is
 the simulator's run time. Revision 3's figures equal those that run 018
 recorded for it in ``runs/signoff.csv`` to the digits that the file holds
-(run 018 did not run its DRC and LVS). The final DEF of the base revision has the
-sha256 ``363d3e43...`` of run 018: the layouts are rebuilt exactly from the
+(run 018 did not run its DRC and LVS). The final DEFs of the three revisions have
+the sha256 of run 018's (``363d3e43...``, ``7882ae1c...`` and
+``39c271b4...``): the layouts are rebuilt exactly from the
 committed files at the pinned thread counts. The placement pictures that
 the clean build writes equal run 018's byte for byte; revision 3's, with the
 fitter region in red, the spare cells in yellow and the three in use in
@@ -136,8 +137,7 @@ cyan:
 The base revision's reset tree (five stages after the synchronizer's mux,
 1.99 ns to the latest register; recovery +5.281 ns func and +4.926 ns shift
 at the slow corner), the macro origins table and the flow-against-sign-off
-tables are those of run 018, whose layouts these are byte for byte (the
-DEF's sha256; the reports' figures).
+tables are those of run 018, whose layouts these are byte for byte.
 
 Power before and after
 ----------------------
