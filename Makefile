@@ -148,10 +148,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of both revisions, one after the other; SIGNOFF_FLAGS adds
-# the command's options, such as --release or --record
+# the whole sign-off of the four levels; SIGNOFF_FLAGS adds the command's
+# options, such as --release or --record. With make -j the levels' sign-off
+# runs go side by side once their layouts are built, each on its own cores.
 SIGNOFF_FLAGS :=
-signoff: signoff-base signoff-veto signoff-r3
+SIGNOFF_THREADS := 4
+signoff: signoff-base signoff-veto signoff-r3 signoff-f130
 
 # the sign-off of the revision that BUILD and CONFIG name, and the own scripts on
 # its routed netlist and final layout
@@ -161,7 +163,7 @@ signoff-base: all final views-$(REVISION) $(LAST_NETLIST)
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(TOP)
 	python3 scripts/check_floorplan.py --final --settings flow/settings.tcl $(FINAL_DEF) --gds $(FINAL_GDS) --top $(TOP) \
 	  | tee $(BUILD)/final/floorplan_check.txt
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/sim \
@@ -398,8 +400,14 @@ veto-bench veto-sim veto-synth: $(VETO_SOURCES)/applied
 
 CI_STEPS += veto-bench
 
-# the frozen outline and pins are compared with the base revision's final layout
-signoff-veto: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST) $(FINAL_DEF)
+# The final revision's layout is built once, ahead of its own sign-off and of
+# revision 3's, which starts from it; the frozen outline and pins are compared
+# with the base revision's final layout.
+.PHONY: veto-layout
+veto-layout: $(VETO_SOURCES)/applied $(LAST_DB) $(SYNTH_NETLIST)
+	$(VETO_MAKE) final
+
+signoff-veto: veto-layout $(FINAL_DEF)
 	$(VETO_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # revision 3: a change of the metal layers alone on the final revision's
@@ -435,9 +443,46 @@ r3-bench r3-sim r3-synth: $(R3_SOURCES)/applied
 
 CI_STEPS += r3-bench
 
-signoff-r3: $(R3_SOURCES)/applied
-	$(MAKE) --no-print-directory veto-final
+signoff-r3: $(R3_SOURCES)/applied veto-layout
 	$(R3_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# the 130 MHz grade: revision 3's function with its own revision byte, laid
+# out in full from the floorplan at 7.692 ns with constraints of its own, in
+# the base revision's outline and pins
+F130_BUILD := build/f130
+F130_SOURCES := $(F130_BUILD)/src
+F130_PATCHES := $(R3_PATCHES) eco/f130_rtl.patch eco/f130_tests.patch
+F130_FUNC_SDC := constraints/func_f130.sdc
+F130_SHIFT_SDC := constraints/shift_f130.sdc
+F130_MAKE = $(MAKE) --no-print-directory BUILD=$(F130_BUILD) DESIGN_JSON=design_f130.json CONFIG=signoff/$(TOP)_f130.toml \
+  REVISION=f130 LAYOUT=full FUNC_SDC=$(F130_FUNC_SDC) SHIFT_SDC=$(F130_SHIFT_SDC)
+
+.PHONY: f130-sources signoff-f130 f130-bench f130-sim f130-synth
+
+f130-sources: $(F130_SOURCES)/applied
+
+$(STAMPS)/f130_sources.sha256: $(F130_PATCHES) $(shell find $(VETO_COPIED) -type f) FORCE
+	$(call stamp,$(VETO_COPIED) $(R3_CASE_GENERATORS))
+
+$(F130_SOURCES)/applied: $(STAMPS)/f130_sources.sha256
+	rm -rf $(F130_SOURCES) && mkdir -p $(F130_SOURCES)
+	cp -r $(VETO_COPIED) $(F130_SOURCES)/
+	for patch in $(F130_PATCHES); do patch -p1 -s -N -d $(F130_SOURCES) < $$patch || exit 1; done
+	cd $(F130_SOURCES) && for generator in $(R3_CASE_GENERATORS); do python3 $$generator > /dev/null || exit 1; done
+	sha256sum $(F130_PATCHES) > $@
+
+# any target of the 130 MHz grade, such as f130-place or f130-views
+f130-%: $(F130_SOURCES)/applied
+	$(F130_MAKE) $*
+
+f130-bench f130-sim f130-synth: $(F130_SOURCES)/applied
+	$(F130_MAKE) $(@:f130-%=%)
+
+CI_STEPS += f130-bench
+
+# the frozen outline and pins are compared with the base revision's final layout
+signoff-f130: $(F130_SOURCES)/applied $(FINAL_DEF)
+	$(F130_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # power by group and by unit from a sign-off run's instance table and activity;
 # POWER_OUT names the run, by default the revision's own sign-off
