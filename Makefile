@@ -529,3 +529,43 @@ endif
 
 veto-power-idle: $(VETO_SOURCES)/applied
 	$(VETO_MAKE) power-idle
+
+# The flow's worst setup and hold slack of the last layout, with the cells
+# timed by the kit's Liberty and by the flow platform's, in one run for each
+# view, corner and mode. The database and its parasitics are read where they
+# lie, so the check never starts a layout, and a missing one fails it.
+LIBERTY_CHECK := $(BUILD)/liberty_check
+LIBERTY_CHECK_NAMES := $(foreach view,kit platform,$(foreach corner,slow fast,$(foreach mode,func shift,$(view)_$(corner)_$(mode))))
+LIBERTY_CHECK_RUNS := $(LIBERTY_CHECK_NAMES:%=$(LIBERTY_CHECK)/runs/%.tsv)
+LIBERTY_CHECK_SPEFS := $(BUILD)/$(LAST_STAGE)/$(TOP)_slow.spef $(BUILD)/$(LAST_STAGE)/$(TOP)_fast.spef
+LIBERTY_CHECK_SIGNOFF := $(wildcard $(BUILD)/signoff/report.json)
+liberty_run = $(word $(1),$(subst _, ,$*))
+
+.PHONY: liberty-check veto-liberty-check r3-liberty-check
+
+liberty-check: $(LIBERTY_CHECK)/liberty_check.tsv
+
+$(LIBERTY_CHECK_SPEFS):
+	@echo "$@: no parasitics, which the layout's last stage writes"; exit 1
+
+$(LIBERTY_CHECK)/runs/%.tsv: flow/liberty_check.tcl flow/settings.tcl flow/settings_backend.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+  $(LIBERTY_CHECK_SPEFS)
+	mkdir -p $(@D)
+	test -s $(LAST_DB) || { echo "$(LAST_DB): no layout"; exit 1; }
+	LIBERTY_CHECK_VIEW=$(call liberty_run,1) LIBERTY_CHECK_CORNER=$(call liberty_run,2) LIBERTY_CHECK_MODE=$(call liberty_run,3) \
+	LIBERTY_CHECK_DB=$(LAST_DB) LIBERTY_CHECK_SPEF=$(BUILD)/$(LAST_STAGE)/$(TOP)_$(call liberty_run,2).spef \
+	LIBERTY_CHECK_SDC=$(if $(filter shift,$(call liberty_run,3)),$(SHIFT_SDC),$(FUNC_SDC)) LIBERTY_CHECK_OUT=$@ \
+	  $(call run_pnr,flow/liberty_check.tcl,$(@:.tsv=.log))
+
+$(LIBERTY_CHECK)/liberty_check.tsv: $(LIBERTY_CHECK_RUNS) scripts/liberty_table.py $(LIBERTY_CHECK_SIGNOFF)
+	python3 scripts/liberty_table.py $(LIBERTY_CHECK_RUNS) \
+	  $(LIBERTY_CHECK_SIGNOFF:%=--signoff % --signoff-def $(FINAL_DEF) --def $(LAST_DEF)) --out $@ | tee $(@D)/summary.txt
+
+# The pattern rules of the final revision and revision 3 first bring the base
+# revision's layout up to date, which reruns its stages after any change of a
+# flow script. These two read their layouts as they lie.
+veto-liberty-check:
+	$(VETO_MAKE) liberty-check
+
+r3-liberty-check:
+	$(R3_MAKE) liberty-check
