@@ -181,6 +181,43 @@ while {[set moved [region_buffers]] > 0} {
 detailed_placement
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# The clock gates moved to their registers after the scan-enable tree was
+# built, and scan_en is constant in both modes' constraints, so no repair sees
+# the slew on the wires to their test enables (1.67 ns at the fitter's gate
+# in the first 130 MHz layout). Repair runs once here with scan_en free.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_check_types -max_slew -violators
+repair_design
+
+# The estimate of those wires still read under the limit where the routed
+# fitter queue's list gate saw 1.445 ns from an inverter of drive 1, so each
+# gate's test enable is driven by a cell of drive 4 at least.
+set enable_drivers 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set driver [[[$gate findITerm SCE] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(sg13g2_(inv|buf))_([0-9]+)$} [[$inst getMaster] getName] -> family kind drive] && $drive < 4 &&
+      ![$inst isDoNotTouch]} {
+    $inst swapMaster [$db findMaster ${family}_4]
+    incr enable_drivers
+  }
+}
+puts "clock gate test enables: $enable_drivers drivers upsized to drive 4"
+estimate_parasitics -placement
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
 # macro branches: one per bank channel and one for the hit store, each a chain of buffers from the
 # clock pin that ends between the clock pins that it drives
 proc branch_group {inst} {

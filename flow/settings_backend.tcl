@@ -123,3 +123,17 @@ set eco_gate_root_buffer sg13g2_buf_4
 
 set clock_repeater sg13g2_buf_8
 set clock_repeater_reach 350.0
+
+# latency balancing of the register tree
+set clock_gate_master sg13g2_slgcp_1
+set clock_balance_rounds 8
+set clock_balance_late_share 0.99
+set clock_balance_window 0.15
+set clock_balance_aim 0.05
+# pad cells, longest first, with their delay at the slow corner into one clock input
+set clock_balance_cells {
+  sg13g2_dlygate4sd3_1 0.60
+  sg13g2_dlygate4sd2_1 0.31
+  sg13g2_dlygate4sd1_1 0.23
+  sg13g2_buf_2 0.13
+}
