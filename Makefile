@@ -484,6 +484,26 @@ CI_STEPS += f130-bench
 signoff-f130: $(F130_SOURCES)/applied $(FINAL_DEF)
 	$(F130_MAKE) signoff-base SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
+# the timing plan: the worst setup path into each unit, at placement with
+# ideal clocks and global-route estimates, and on the last layout with its
+# tree and extracted parasitics
+TIMING_PLAN := $(BUILD)/timing_plan
+TIMING_PLAN_ENV = BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) PNR_THREADS=$(PNR_THREADS)
+
+.PHONY: timing-plan timing-plan-place
+
+timing-plan-place: $(TIMING_PLAN)/place.tsv
+timing-plan: timing-plan-place $(TIMING_PLAN)/$(LAST_STAGE).tsv
+
+$(TIMING_PLAN)/place.tsv: $(PLACE_STAMP) flow/unit_paths.tcl | $(PLACE_DB)
+	mkdir -p $(@D)
+	$(TIMING_PLAN_ENV) UNIT_DB=$(PLACE_DB) UNIT_STAGE=place UNIT_OUT=$@ $(call run_pnr,flow/unit_paths.tcl,$(@D)/place.log)
+
+$(TIMING_PLAN)/$(LAST_STAGE).tsv: $(LAST_DB) flow/unit_paths.tcl
+	mkdir -p $(@D)
+	$(TIMING_PLAN_ENV) UNIT_DB=$(LAST_DB) UNIT_STAGE=$(LAST_STAGE) UNIT_SPEF=$(BUILD)/$(LAST_STAGE)/$(TOP) UNIT_OUT=$@ \
+	  $(call run_pnr,flow/unit_paths.tcl,$(@D)/$(LAST_STAGE).log)
+
 # power by group and by unit from a sign-off run's instance table and activity;
 # POWER_OUT names the run, by default the revision's own sign-off
 POWER_OUT := $(BUILD)/signoff
