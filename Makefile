@@ -478,7 +478,7 @@ f130-%: $(F130_SOURCES)/applied
 f130-bench f130-sim f130-synth: $(F130_SOURCES)/applied
 	$(F130_MAKE) $(@:f130-%=%)
 
-CI_STEPS += f130-bench
+CI_STEPS += f130-bench f130-pin-check
 
 # the frozen outline and pins are compared with the base revision's final layout
 signoff-f130: $(F130_SOURCES)/applied $(FINAL_DEF)

@@ -154,6 +154,20 @@ clean: clean-views
 integration-pins:
 	python3 scripts/pin_table.py --settings flow/settings.tcl --def build/final/$(TOP).def --out doc/integration_pins.rst
 
+# A level's placed pins against the integration notes' table, which comes from
+# the base revision's final DEF. The first line names the DEF and is left out.
+.PHONY: pin-check
+PIN_CHECK_DEF := $(PLACE_DEF)
+
+pin-check: $(BUILD)/pin_check/report.txt
+
+$(BUILD)/pin_check/report.txt: $(PIN_CHECK_DEF) scripts/pin_table.py doc/integration_pins.rst
+	mkdir -p $(@D)
+	python3 scripts/pin_table.py --settings flow/settings.tcl --def $(PIN_CHECK_DEF) --out $(@D)/pins.rst
+	diff <(tail -n +2 $(@D)/pins.rst) <(tail -n +2 doc/integration_pins.rst) > $(@D)/difference.txt \
+	  || { head -20 $(@D)/difference.txt; echo "$(PIN_CHECK_DEF): pins differ from doc/integration_pins.rst"; exit 1; }
+	echo "$(PIN_CHECK_DEF): $$(grep -c '^   \* - ``' $(@D)/pins.rst) table rows equal doc/integration_pins.rst" | tee $@
+
 # the macros' origins and orientations against another layout, such as a
 # release's final DEF (MACRO_BEFORE); fails where one differs
 .PHONY: macro-origins
