@@ -67,3 +67,9 @@ extra_rules = true
 [[goal]]
 figure = "power_mw"
 max = 75.2
+
+# release 1.5: sign-off's clock skew over every register (design plan,
+# Clocks and resets)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.40
