@@ -529,3 +529,91 @@ follow them.
        the ECO's subtrees hang on drivers with headroom; ``make
        clock-slew-check`` fails a layout with any clock net over the target.
      - Run 016 and run 018: the clock slew check of every revision
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds the 130 MHz grade (design plan, Speed grade) and rebuilds
+the register tree of every level with latency balancing (design plan,
+Clocks and resets). The plan for the grade was read against the
+specification's locked limits, the released constraints, floorplan,
+configurations and run records before the work began; rows G1 to G5 are its
+findings, and the rows after them are the changes that the work itself
+brought. No RTL was changed for the grade beyond its revision byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan places the hit and south pins from the macro
+       positions, so a macro moved for timing would move the frozen pins,
+       and the frozen check would fail only after a full layout.
+     - serious
+     - Macros move only with a reason from the timing plan, and none does
+       (run 020). Each level's placed pins are compared with the
+       integration notes' table before the layout goes on.
+     - ``make f130-pin-check`` (seen to fail on a pin moved by 5.04 um);
+       sign-off's frozen group
+   * - G2
+     - Constraints "at 7.692 ns in both modes" would put the shift clocks
+       at 7.692 ns under the locked 16 ns shift port budgets, and the shift
+       SDC kept ``set_max_delay 8.0`` over the new 7.0 ns bound.
+     - serious
+     - Func mode at 7.692 ns, shift mode at 40 ns on both clocks as before,
+       and every ``set_max_delay`` at 7.0 ns in both modes, in the grade's
+       own SDC files.
+     - Sign-off's sdc, constrained and slack groups in both modes
+   * - G3
+     - A 0.40 ns skew bar on all four levels cannot be met by the final
+       revision and revision 3, whose ECO subtrees hang on the base
+       revision's tree, and rebalancing could take away the macros' early
+       clock that their input hold needs.
+     - serious
+     - The skew goal is set for the base revision and the grade; the ECO
+       levels record their skew before and after with its cause. The
+       macro branches are built after the balancing, against the balanced
+       registers' mean arrival, and keep their 0.5 ns fast-corner lead.
+     - Sign-off's ``clock_skew_ns`` goal; hold into the macros at the fast
+       corner (run 021)
+   * - G4
+     - The idle window of 20,000 to 260,000 ns was set for 8.695 ns; at
+       7.692 ns it takes in the closing reads and the drain, so the idle
+       figure would read high.
+     - serious
+     - The grade's idle window is the same 27,600 cycles, 17,700 to
+       230,000 ns (``signoff/alewife_cmt_f130_idle.toml``).
+     - Idle power run of the grade
+   * - G5
+     - ``make integration-pins`` always reads the base revision's DEF, so
+       regenerating the table without a difference says nothing of the
+       grade's pins.
+     - serious
+     - The grade's pin table is generated from its own DEF into a scratch
+       file and compared with ``doc/integration_pins.rst``.
+     - ``make f130-pin-check``; the comparison in run 023
+   * - G6
+     - The clock gates are moved to the centre of their registers after
+       the scan-enable tree is built, and ``scan_en`` is constant in both
+       modes' constraints, so no repair saw the wires to their test
+       enables. In the grade's first layout the fitter's gate saw 1.67 ns
+       on ``SCE`` from a drive-1 inverter about 1.2 mm away.
+     - serious
+     - The clock tree stage runs one repair with ``scan_en`` free, and
+       drives each gate's test enable from a cell of drive 4 at least.
+     - Sign-off's electrical group in both modes (runs 021 and 023)
+   * - G7
+     - Pad cells in the clock tree add on-chip variation to the paths
+       between balanced and padded registers, and could break hold at the
+       fast corner or the clock slew target.
+     - minor
+     - Pads are delay cells and small buffers that each drive one tree
+       input, and hold is repaired after the balancing as before;
+       ``make clock-slew-check`` fails any clock net over 0.2 ns.
+     - Sign-off's slack group at the fast corner; the clock slew check of
+       every level (run 023)

@@ -660,6 +660,25 @@ pairs reach 0.53 and 0.52 ns, and the hit store and the northwest pair, on
 branches of about 2 mm, 0.49 and 0.47 ns (run 007). link_clk has
 its own small tree at the output link.
 
+The tree builder balanced the gated branches against the free ones only
+coarsely, and the inner buffers were upsized after it had balanced the tree,
+so in release 1.4 the registers' clock arrivals spread over 0.93 ns at the
+slow corner after the clock tree stage (sign-off's clock skew 1.03 ns in the
+base revision). The clock tree stage therefore balances the register tree
+itself once the inner buffers, the gates' root buffers and the region's
+buffers are final (``flow/clock_balance.tcl``). It first gives the drivers
+above the latest 1% of the registers one step more drive, from the leaf
+upward while every register under the driver arrives after the median.
+Then it pads early subtrees: a node whose latest register arrives 0.15 ns
+or more ahead of the latest register of all gets a chain of delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) and ``sg13g2_buf_2`` at its input,
+as high in the tree as its latest register allows, aiming 0.05 ns short of
+the target, and the next round corrects the estimate. About 400 pad cells
+bring the base revision's registers to within 0.25 ns of each other at the
+slow corner. The macro branches are built after the balancing, against the
+balanced registers' mean arrival, so their lead for input hold stays as
+derived above.
+
 The design is one flat level, so its own timing is the flat timing.
 
 Modes
@@ -1104,3 +1123,53 @@ Looked at and left
 - Sizing. Repair buffers and upsized cells on paths with slack are a small
   part of the 3 mW of logic; power recovery by downsizing is left until
   the gates are in, and is judged against the setup margin that remains.
+
+Speed grade
+-----------
+
+The 130 MHz grade (``alewife_cmt_f130``) raises the sustained hit rate from
+28.75 to 32.5 million hits a second on the same chip floorplan. It has
+revision 3's function, with ``ID`` reading revision 4 (0x0406), and is a
+drop-in for the other revisions: the same L outline, pin shapes, pin order
+and positions, and the same macro origins. Its sources are revision 3's with
+``eco/f130_rtl.patch`` and ``eco/f130_tests.patch``, and it is laid out in
+full from the floorplan by the same scripts, not as an ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+   * - ``core_clk``
+     - 7.692 ns
+     - 40 ns
+   * - ``link_clk``
+     - 10 ns
+     - 40 ns
+
+Its constraints (``constraints/func_f130.sdc``, ``constraints/shift_f130.sdc``)
+differ from the 115 MHz ones only in the core period and in the bound on the
+crossings and the reset pins, 7.0 ns in both modes, which is under one core
+period less its 0.26 ns setup uncertainty. The shift mode keeps 40 ns on
+both clocks, because the port budgets of 16 ns in that mode stay. The data
+transition limit stays 1.25 ns.
+
+The macros' slow read access of 6.45 to 6.86 ns leaves little of 7.692 ns
+with ideal clocks, and the timing plan at placement (run 020) found the
+reads into ``rd_q`` and the hit store's ``rd_data`` tightest, at +0.07 and
++0.17 ns. The macros' early clock, set at the fast corner for their input
+hold, is about 1.2 ns at the slow corner and goes to the read paths, so in
+the layout every unit meets the period by about 0.95 ns. No RTL change was
+needed: the vote latency keeps its spare cycle and the read-modify-write
+bypass stays one cycle. No macro moved, so the floorplan places the pins
+from the macros exactly as for the base revision, and ``make f130-pin-check``
+compares the grade's placed pins with the integration notes' table before
+the layout goes on.
+
+The power goal is the final revision's 70.1 mW of release 1.4 scaled to
+130 MHz (79.3 mW) and 5% more, 83.2 mW, for the clock tree's balancing and
+the repairs at the shorter period. Idle power is taken over the same 27,600
+idle cycles as the 115 MHz revisions' window of 20,000 to 260,000 ns, which
+at 7.692 ns is 17,700 to 230,000 ns; the 115 MHz window would take in the
+closing reads and the drain.
