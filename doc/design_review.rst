@@ -556,8 +556,8 @@ brought. No RTL was changed for the grade beyond its revision byte.
        and the frozen check would fail only after a full layout.
      - serious
      - Macros move only with a reason from the timing plan, and none does
-       (run 020). Each level's placed pins are compared with the
-       integration notes' table before the layout goes on.
+       (run 020). The grade's placed pins are compared with the integration
+       notes' table at placement, in CI.
      - ``make f130-pin-check`` (seen to fail on a pin moved by 5.04 um);
        sign-off's frozen group
    * - G2

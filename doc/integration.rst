@@ -4,17 +4,21 @@ Integration notes
 alewife-cmt is one flat hard block in IHP SG13G2, placed once on each trigger
 chip beside the link macro. Its outline is an L: the die is 2196.48 x 2211.30
 um, and the notch at its northeast corner, from (1317.60, 1213.38) um to the
-corner, belongs to the chip and holds the link macro. Two revisions share the
+corner, belongs to the chip and holds the link macro. Four levels share the
 outline, the pins and the macro positions. The base revision reports 0 in the
-record's flag bits, and the final revision adds the shower veto. Either can be
-placed in the same site without a change at the chip level.
+record's flag bits, the final revision adds the shower veto, revision 3
+changes its counting in the metal layers, and the 130 MHz grade has
+revision 3's function at a faster core clock. Any of them can be placed in
+the same site without a change at the chip level.
 
 Hand-off views
 --------------
 
 Each revision's views are written by ``make views-base`` into ``build/views``
 and by ``make views-veto`` into ``build/veto/views``, from that revision's
-routed database and final DEF and GDS. ``make views`` writes both.
+routed database and final DEF and GDS. ``make views`` writes both, ``make
+r3-views-r3`` writes revision 3's into ``build/r3/views`` and ``make
+f130-views`` the 130 MHz grade's into ``build/f130/views``.
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +97,40 @@ Clocks and resets
      - 0.05 ns
 
 The two clocks are asynchronous to each other, and every crossing between
-them is inside the block. The mean clock arrival at the registers in the
-sign-off of the base revision (run 007, reproduced in the release run 009)
-is given below. The timing models
-carry it as the block's insertion delay, and the chip's clock tree must
-allow for it.
+them is inside the block. The mean clock arrival at the registers in
+sign-off's clock check of release 1.5 (run 023, the layouts of run 024) is
+given below; the final revision and revision 3 are within 0.05 ns of the
+base revision. The timing models carry it as the block's insertion delay,
+and the chip's clock tree must allow for it.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Level
      - slow_1p08V_125C
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``core_clk``
-     - 1.983 ns
-     - 1.279 ns
-     - 0.871 ns
+     - base revision
+     - 2.247 ns
+     - 1.431 ns
+     - 0.964 ns
+   * - ``core_clk``
+     - 130 MHz grade
+     - 2.001 ns
+     - 1.276 ns
+     - 0.861 ns
    * - ``link_clk``
-     - 0.958 ns
-     - 0.650 ns
-     - 0.471 ns
+     - base revision
+     - 1.113 ns
+     - 0.706 ns
+     - 0.483 ns
+   * - ``link_clk``
+     - 130 MHz grade
+     - 1.014 ns
+     - 0.633 ns
+     - 0.425 ns
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
 time. Each is released through a two-stage synchronizer in its own domain,
@@ -356,13 +373,13 @@ Revision byte
 -------------
 
 ``ID`` (0x7F) reads revision 1 in the base revision, 2 in the final
-revision and 3 in revision 3, in bits [15:8]. In the final revision each bit of that byte is
+revision, 3 in revision 3 and 4 in the 130 MHz grade, in bits [15:8]. In the final revision each bit of that byte is
 driven by a tie cell of its own, ``u_ingress.u_revision.g_bit[N].g_high.u_tie``
 (``sg13g2_tiehi``) for a 1 or ``u_ingress.u_revision.g_bit[N].g_low.u_tie``
 (``sg13g2_tielo``) for a 0, kept dont_touch through synthesis, the ECO and
 the fix stage. Revision 2 has a tiehi on bit 1 and tielos on bits 0 and 2 to
 7. Revision 3 was made this way: bit 0's load takes the output of
-``spare_64_tie_high``, and the tielo keeps its own net, now without loads or
+``spare_60_tie_high`` (``spare_64_tie_high`` in release 1.4), and the tielo keeps its own net, now without loads or
 wires. A cell whose pins are all left open reads as removed in a netlist
 comparison. A change of the metal layers alone sets bit N to the other level: cut the
 bit's net at its tie cell's output and join it, in Metal1 to Metal5, to the
@@ -399,9 +416,71 @@ those of the final revision (interface specification, Shower veto). Port
 timing, pins, views and hand-off files keep the final revision's form.
 
 The change uses three spare cells of the fitter region: the
-``sg13g2_mux2_1`` of group 65 (``spare_65_7_sg13g2_mux2_1``), whose high
-input takes its own group's tie-high, and the tie-high of group 64 for
-revision bit 0. All other spare cells stay unused: the 60 groups in the
-fitter region keep every gate and flop except that mux, and the tie-highs of
-groups 64 and 65 now drive two loads each, so they can take six more.
+``sg13g2_mux2_1`` of group 72 (``spare_72_7_sg13g2_mux2_1``), whose high
+input takes its own group's tie-high, and the tie-high of group 60 for
+revision bit 0 (groups 65 and 64 in release 1.4, before the final
+revision's ECO placed its cells anew on the rebuilt base tree). All other
+spare cells stay unused: the 60 groups in the fitter region keep every gate
+and flop except that mux, and the tie-highs of groups 60 and 72 now drive
+two loads each, so they can take six more.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade (``alewife_cmt_f130``) is a drop-in for the other
+revisions in the same site: the same outline, pins, pin order, ports,
+macro origins, supply stripes and notch keep-out, and revision 3's function
+with ``ID`` reading 0x0406. Its views are written by ``make f130-views``
+into ``build/f130/views``, with the files, corners and checks of the other
+revisions' views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 130 MHz (7.692 ns)
+     - 25 MHz (40 ns)
+     - 0.26 ns
+     - 0.05 ns
+   * - ``link_clk``
+     - 100 MHz (10 ns)
+     - 25 MHz (40 ns)
+     - 0.30 ns
+     - 0.05 ns
+
+The port budgets are those of the 115 MHz revisions (section Port budgets).
+The reset pins, like every crossing inside the block, are bounded to 7.0 ns
+from the pin to their synchronizers. The chip's hit finder must deliver
+``hit_`` inputs within 3.5 ns of the grade's core_clk edge, which is 45% of
+its period against 40% at 115 MHz.
+
+The grade's mean clock arrivals are in the table of section Clocks and
+resets, and its registers lie within 0.23 ns of each other at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (sign-off's power group, typical corner)
+     - 130 MHz grade
+     - Final revision, 115 MHz
+   * - Workload
+     - 77.4 mW
+     - 70.8 mW
+   * - Idle (both clocks running, configured, no hit)
+     - 11.68 mW
+     - 11.61 mW
+   * - Energy per accepted hit on the workload run
+     - 3.30 nJ
+     - 3.41 nJ
+
+The grade's own static IR drop is 1.06 mV on ``VDD`` and 1.09 mV on ``VSS``
+(0.091%), which leaves 34.9 mV of the 36 mV limit to the chip. The chip's
+grid should be sized for the plan's worst case scaled to 130 MHz, about
+148 mW.
 

@@ -283,11 +283,12 @@ on write and read as 0.
      - ``ID``
      - 16
      - 0x0100 + LANES (base), 0x0200 + LANES (final), 0x0300 + LANES
-       (revision 3)
+       (revision 3), 0x0400 + LANES (130 MHz grade)
      - RO
      - Revision [15:8]: 1 in the base revision, 2 in the final revision,
-       which adds the shower veto, and 3 in revision 3, which changes the
-       counting of dropped candidates. LANES [7:0]
+       which adds the shower veto, 3 in revision 3, which changes the
+       counting of dropped candidates, and 4 in the 130 MHz grade, which
+       has revision 3's function. LANES [7:0]
 
 Coefficients read back as their 16 bits with zeros above, not sign-extended.
 Coefficients of angle bins at or above ``4 x LANES`` (addresses 0x18 to 0x1F
@@ -598,7 +599,8 @@ With ``RATIO = 0``, its reset value, the final revision gives the same
 records, answers, counters and port timing as the base revision. Only the
 answer to a read of ``ID`` differs, in its revision byte. Revision 3 gives
 the same as revision 2 whenever no candidate is dropped, that is with
-``DROP = 0`` or ``RATIO = 0``, apart from ``ID``.
+``DROP = 0`` or ``RATIO = 0``, apart from ``ID``. The 130 MHz grade gives
+the same as revision 3 at every input, apart from ``ID``.
 
 Segment lengths
   Segment ``s`` starts at the offset ``u - umin = ceil(s x 2^16 / K)``, so

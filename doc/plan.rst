@@ -1163,9 +1163,10 @@ hold, is about 1.2 ns at the slow corner and goes to the read paths, so in
 the layout every unit meets the period by about 0.95 ns. No RTL change was
 needed: the vote latency keeps its spare cycle and the read-modify-write
 bypass stays one cycle. No macro moved, so the floorplan places the pins
-from the macros exactly as for the base revision, and ``make f130-pin-check``
-compares the grade's placed pins with the integration notes' table before
-the layout goes on.
+from the macros exactly as for the base revision. ``make f130-pin-check``,
+which CI runs at every landing, compares the grade's placed pins with the
+integration notes' table, and sign-off's frozen group compares its final
+pins with the base revision's.
 
 The power goal is the final revision's 70.1 mW of release 1.4 scaled to
 130 MHz (79.3 mW) and 5% more, 83.2 mW, for the clock tree's balancing and
