@@ -274,10 +274,10 @@ stop at its horizontal inner edge.
 
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
 between the block and the chip. In the sign-off of the base revision of
-release 1.4 (runs 018 and 019, the same figures) the block's own drop, with ideal supplies at its
-TopMetal1 pins and 67.1 mW on the workload run, is given below together with
-the share left to the chip's grid and package. Release 1.3 drew 83.6 mW and
-dropped 1.49 mV (run 014).
+release 1.5 (runs 023 and 024, the same figures) the block's own drop, with
+ideal supplies at its TopMetal1 pins and 67.8 mW on the workload run, is
+given below together with the share left to the chip's grid and package.
+Release 1.4 drew 67.1 mW and dropped 1.10 mV (run 019).
 
 .. list-table::
    :header-rows: 1
@@ -286,14 +286,14 @@ dropped 1.49 mV (run 014).
      - Block's own drop
      - Left to the chip
    * - ``VDD``
-     - 1.07 mV (0.089%)
-     - 34.93 mV (2.911%)
+     - 1.09 mV (0.091%)
+     - 34.91 mV (2.909%)
    * - ``VSS``
-     - 1.10 mV (0.091%)
-     - 34.90 mV (2.909%)
+     - 1.10 mV (0.092%)
+     - 34.90 mV (2.908%)
 
-The block's power in release 1.4, from sign-off's power group on the typical
-corner (run 019, the release's clean build):
+The block's power from sign-off's power group on the typical corner (release
+1.5: run 024 for the workload, run 023 for idle; release 1.4: run 019):
 
 .. list-table::
    :header-rows: 1
@@ -301,18 +301,18 @@ corner (run 019, the release's clean build):
    * - Run
      - Base revision
      - Final revision
+   * - Workload, release 1.5
+     - 67.8 mW
+     - 70.8 mW
    * - Workload, release 1.4
      - 67.1 mW
      - 70.1 mW
-   * - Workload, release 1.3
-     - 83.6 mW
-     - 87.9 mW
-   * - Idle (both clocks running, configured, no hit), release 1.4
+   * - Idle (both clocks running, configured, no hit), release 1.5
+     - 11.0 mW
+     - 11.6 mW
+   * - Idle, release 1.4
      - 10.6 mW
      - 11.3 mW
-   * - Idle, release 1.3
-     - 24.6 mW
-     - 26.5 mW
 
 The plan's worst-case estimate is about 131 mW, with every bank reading and
 writing in each cycle and every register clocked, so the chip should size its

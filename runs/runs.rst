@@ -359,11 +359,123 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 60,229
      - 1,118,656
 
+   * - 020 130 MHz grade, timing plan at placement (ideal clocks)
+     - 714fbc4
+     - placement
+     - +0.074 / +2.589
+     - 0
+     - not run
+     - 0
+     - not run
+     - 44,738 synthesized
+     - not recorded
+   * - 021 130 MHz grade, first layout with the balanced tree (working build)
+     - e00187a before its test-enable repair
+     - sign-off without DRC: FAIL, electrical (gate test enable at 1.673 ns)
+     - +0.958 / met
+     - 0
+     - +0.087
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 022 Liberty cross-check, kit's 0.1.4 cell views, four levels
+     - 38dd179 (check), layouts of e00187a
+     - flow's timer on the fixed layouts
+     - +0.738 to +0.910 / met
+     - 0
+     - +0.017 to +0.061
+     - 0
+     - not run
+     - as run 023
+     - as run 023
+   * - 023 base revision, every group but DRC, ``--record`` (working build)
+     - e00187a (layouts), 60ae189 (record)
+     - sign-off without DRC: every group passes
+     - +1.309 / met
+     - 0
+     - +0.080
+     - 0
+     - not run
+     - 53,288
+     - 1,009,492
+   * - 023 final revision (ECO), every group but DRC, ``--record`` (working build)
+     - e00187a (layouts), 60ae189 (record)
+     - sign-off without DRC: every group passes
+     - +1.309 / met
+     - 0
+     - +0.042
+     - 0
+     - not run
+     - 60,580
+     - 1,121,840
+   * - 023 revision 3 (metal-only ECO), every group but DRC, ``--record`` (working build)
+     - e00187a (layouts), 60ae189 (record)
+     - sign-off without DRC: every group passes
+     - +1.309 / met
+     - 0
+     - +0.042
+     - 0
+     - not run
+     - 60,580
+     - 1,121,840
+   * - 023 130 MHz grade, every group but DRC, ``--record`` (working build)
+     - e00187a (layouts), 60ae189 (record)
+     - sign-off without DRC: every group passes
+     - +1.023 / met
+     - 0
+     - +0.084
+     - 0
+     - not run
+     - 56,731
+     - 1,084,334
+   * - 024 base revision, clean checkout, release
+     - f2c6d90
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.309 / met
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 53,288
+     - 1,009,492
+   * - 024 final revision (ECO), clean checkout, release
+     - f2c6d90
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.309 / met
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 60,580
+     - 1,121,840
+   * - 024 revision 3 (metal-only ECO), clean checkout, release
+     - f2c6d90
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.309 / met
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 60,580
+     - 1,121,840
+   * - 024 130 MHz grade, clean checkout, release
+     - f2c6d90
+     - sign-off: SIGNOFF PASS (ordinary with the extra DRC rules, and release)
+     - +1.023 / met
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 56,731
+     - 1,084,334
+
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
 ``006_first_signoff.rst``, ``007_base_closure.rst``, ``008_final_revision.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
 ``014_release.rst``, ``015_power_breakdown.rst``, ``016_flow_reset_clock.rst``,
-``017_clock_gates.rst``, ``018_signoff.rst``, ``019_release.rst``; ``correlation/`` holds the flow
+``017_clock_gates.rst``, ``018_signoff.rst``, ``019_release.rst``, ``020_f130_timing_plan.rst``,
+``021_clock_balance.rst``, ``022_liberty_margin.rst``, ``023_signoff.rst``, ``024_release.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.

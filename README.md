@@ -9,82 +9,87 @@ fits each candidate's stored hits with one trimmed refit, and sends 64-bit
 track records to the link macro on a 100 MHz link clock. It sits in an
 L-shaped outline whose northeast notch holds the link macro.
 
-There are three revisions in the same outline, pins and macro positions. The
+There are four levels in the same outline, pins and macro positions. The
 base revision leaves the record's two flag bits at 0 and is the fallback
 tapeout. The final revision (revision 2) adds the shower veto: the fitter
 sums charge in 16 segments along each fitted track and flags or drops a
 candidate whose segment charges spread beyond a programmed ratio (interface
 specification, Shower veto). Revision 3 is a change of the final revision's
 metal layers alone: a candidate that the veto drops counts in `VETOES` only,
-no longer also in `FIT_REJECTS`, and `ID` reads 3.
+no longer also in `FIT_REJECTS`, and `ID` reads 3. The 130 MHz grade
+(`alewife_cmt_f130`) has revision 3's function at a core clock of 130 MHz,
+which raises the sustained hit rate from 28.75 to 32.5 million hits a
+second; it is laid out in full in the same outline and pins, and `ID` reads
+4 (design plan, Speed grade).
 
-<img src="runs/images/run018_r3_region.png" width="280" alt="revision 3 of release 1.4: placement with the fitter region and the spare cells, those in use in cyan">
+<img src="runs/images/run023_f130_region.png" width="280" alt="the 130 MHz grade of release 1.5: placement with the fitter region and the spare cells">
 
-Release 1.4 (tag `release-1.4`, design and flow of commit `93f5011`) is the
-hand-off, signed off from a clean checkout in run 019: `make signoff` gives
-SIGNOFF PASS for all three revisions with the kit's extra DRC rules, and
-`--release` passes on each. It keeps release 1.3's outline, pins and macro
-positions and cuts power: clock gates on the registers that rest (the peak
-queue's entries, lists, release buffer and settings, the output FIFO words
-and the lanes' coefficients), each reset tree built by place, and room in
-the clock tree for the final revision's ECO (design plan, Power; runs 015
-to 019). Sign-off's power on the workload run falls from 83.6 to 67.1 mW in
-the base revision and from 87.9 to 70.1 mW in the final revision and in
-revision 3, against goals of 75.2 and 79.1 mW. Release 1.3 (tag
-`release-1.3`, run 014) and releases 1.2, 1.1 and 1.0 are replaced; runs
+Release 1.5 (tag `release-1.5`, commit `f2c6d90`) is the hand-off, signed
+off from a clean checkout in run 024: one `make -j4 signoff` built the four
+levels and gave SIGNOFF PASS with the kit's extra DRC rules for the base
+revision, the final revision and the grade; revision 3's sign-off, killed
+in that run for lack of memory, passed when run again in the same clone,
+and `--release` passes on each level. It adds the 130 MHz grade, which needed no RTL change and no
+macro move (run 020), and rebuilds every level's register tree with latency
+balancing (run 021): sign-off's clock skew falls from 1.033 to 0.186 ns in
+the base revision, and is 0.228 ns in the grade, against goals of 0.40 ns.
+The 115 MHz revisions keep every target of release 1.4, their power goals
+included. Release 1.4 (tag `release-1.4`, run 019), release 1.3 (tag
+`release-1.3`, run 014) and releases 1.2, 1.1 and 1.0 are replaced; runs 019,
 014, 012, 011 and 009 record them.
 
 ## Targets and results
 
-The figures of release 1.4 come from run 019, the clean-checkout `make
-signoff` of commit `016afd2` (design and flow of `93f5011`), whose every
-figure equals that of run 018 in the working build. Release 1.3's, in parentheses where they
-moved, come from run 014, its clean-checkout `make signoff`. Each timing row
-gives the worst check of one mode and corner as sign-off's report names it
-(figure `setup_slack_func_slow_1p08V_125C_ns` and so on).
+The figures of release 1.5 come from run 024, the clean-checkout `make
+signoff` of commit `f2c6d90`, and equal those of run 023 in the working
+build, whose final DEFs are the same. Release 1.4's, in parentheses where they moved, come from run 019.
+Each timing row gives the worst check of one mode and corner as sign-off's
+report names it (figure `setup_slack_func_slow_1p08V_125C_ns` and so on).
 
-| Target | Specification | Base revision | Final revision | Revision 3 | Source |
-|---|---|---|---|---|---|
-| Power | at most 75.2 mW (base), 79.1 mW (final, revision 3) on the workload run, 10% under release 1.3 | 67.1 mW (83.6) | 70.1 mW, veto on (87.9) | 70.1 mW, veto on (87.9) | run 019, `power_mw` goal |
-| Idle power | | 10.6 mW, both clocks running, configured, no hit (24.6) | 11.3 mW (26.5) | not run | run 019, `make power-idle` |
-| core_clk, func mode | 115 MHz (8.695 ns), slow corner with 5% OCV | setup +1.306 ns, `u_ingress.word_valid` into `hits` (+1.701) | setup +1.263 ns (+1.607) | setup +1.263 ns (+1.607) | run 019, `setup_slack_func_slow_1p08V_125C_ns` |
-| Hold, func mode | no violation at any corner | +0.060 ns, fast corner, `scan_in[4]` into a scan input (+0.091) | +0.061 ns (+0.041) | +0.061 ns (+0.041) | run 019, `hold_slack_func_fast_1p32V_m40C_ns` |
-| Shift mode, slow corner | 25 MHz | +3.529 ns, `core_rst_n` into a queue entry's gate (+2.116) | +3.454 ns (+2.010) | +3.454 ns (+2.010) | run 019, `setup_slack_shift_slow_1p08V_125C_ns` |
-| Reset tree | | 5 stages, 1.99 ns from the synchronizer's mux; recovery +5.281 ns func, +4.926 ns shift, slow corner (+2.239, +2.116) | recovery +5.266 ns func, +4.807 ns shift, slow corner (+2.117, +2.010) | as the final revision | run 019 |
-| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.144 ns worst, slow corner (1.160) | 1.123 ns (1.201) | 1.123 ns (1.201) | run 019, electrical check |
-| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | 0.157 ns worst net; 96.3 ps (102.5) | 0.192 ns worst net; 99.2 ps (0.214 ns; 115.9) | 0.192 ns worst net; 99.2 ps (0.214 ns; 115.9) | `make clock-slew-check`, run 019 |
-| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 019 |
-| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | run 019 |
-| Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | `make latency-check` and its `veto-` and `r3-` forms |
-| Cells | ceiling 63,000 synthesized | 41,093 synthesized, 52,999 placed (44,881, 55,002) | 44,710 synthesized, 60,229 placed (48,497, 62,604) | 44,684 synthesized, 60,229 placed (48,409, 62,604) | run 019 |
-| Clock gates | | 44 (8) | 44 (8) | 44 (8) | synthesized netlist |
-| Spare cells | | 131 groups, 1,965 cells, 27,572 um2 | the same cells, in place | the same cells, in place; 3 in use | run 019 |
-| Revision in `ID` | | 1 (0x0106) | 2 (0x0206), one tie cell a bit | 3 (0x0306) | `readback`, `reset_both` |
-| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | run 019 |
-| Pins and macros | pin shapes, order and positions, and the seven macros' origins and orientations, as in release 1.3 | `make integration-pins` regenerates `doc/integration_pins.rst` unchanged; `make macro-origins` finds 0 of 7 macros moved | identical shapes, order and ports | identical shapes, order and ports | run 019 (frozen check), run 017 |
-| Utilization | 50% over the L on the base netlist; fitter region beside the notch, whitespace for the veto | 51.1% over the L; region 41.6% of 642,842 um2 | 55.9% over the L; region 59.0% of 642,842 um2 | as the final revision | `make floorplan-check` and its `veto-` form |
-| Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | 0 shapes | `make signoff` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 019 |
-| Static IR drop | 3% per rail | 0.091% (1.10 mV) (0.124%) | 0.091% (1.10 mV) (0.123%) | 0.091% (0.123%) | run 019 |
-| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | run 019 |
-| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.6% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.1% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.1% of branches; mutants 28 of 30, 19 of 20 | run 019 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the extra DRC rules and with `--release` | SIGNOFF PASS, with the extra DRC rules and with `--release` | SIGNOFF PASS, with the extra DRC rules and with `--release` | run 019 |
-| ECO | the start's placement kept outside the change | | 12,718 cells added, 5,488 removed, 0 moved, 0 resized; 22,025 nets rerouted (13,379, 5,777, 0, 0; 23,111) | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | run 019 (frozen check) |
+| Target | Specification | Base revision | Final revision | Revision 3 | 130 MHz grade | Source |
+|---|---|---|---|---|---|---|
+| Power | at most 75.2 mW (base), 79.1 mW (final, revision 3), 83.2 mW (130 MHz) on the workload run | 67.8 mW (67.1) | 70.8 mW, veto on (70.1) | 70.8 mW, veto on (70.1) | 77.4 mW, veto on | run 024, `power_mw` goal |
+| Energy per accepted hit | | | 3.41 nJ (3.38) | as the final revision | 3.30 nJ | run 023, workload power over 9,773 accepted words |
+| Idle power | | 10.95 mW, both clocks running, configured, no hit (10.6) | 11.61 mW (11.3) | not run | 11.68 mW, 17,700 to 230,000 ns | run 023, `make power-idle` |
+| core_clk, func mode | 115 MHz (8.695 ns); 130 MHz (7.692 ns) for the grade; slow corner with 5% OCV | setup +1.309 ns, `slice[1]` into `wr_q[18]`, lane 1 (+1.306) | setup +1.309 ns (+1.263) | setup +1.309 ns (+1.263) | setup +1.023 ns, bank read into `rd_q[19]`, lane 1 | run 024, `setup_slack_func_slow_1p08V_125C_ns` |
+| Hold, func mode | no violation at any corner | +0.080 ns, fast corner, `wr_q[30]` into its bank (+0.060) | +0.042 ns, a spare flop into a scan input (+0.061) | +0.042 ns (+0.061) | +0.084 ns, a spare flop into a scan input | run 024, `hold_slack_func_fast_1p32V_m40C_ns` |
+| Shift mode, slow corner | 25 MHz | +3.632 ns, `core_rst_n` into a queue entry's gate (+3.529) | +3.544 ns (+3.454) | +3.544 ns (+3.454) | +2.359 ns | run 024, `setup_slack_shift_slow_1p08V_125C_ns` |
+| Crossings and reset pins | `set_max_delay` 8.0 ns; 7.0 ns for the grade | met | met | met | met; reset pin recovery +3.985 ns func, +3.074 ns shift | run 024, slack and constrained groups |
+| Clock skew | at most 0.40 ns (base, 130 MHz grade) | 0.186 ns (1.033) | 0.873 ns (1.138), set by two ECO subtrees | 0.873 ns (1.138) | 0.228 ns | run 024, `clock_skew_ns`; run 021 |
+| Data transition | at most 1.25 ns at every corner (design plan, Data transition) | 1.022 ns worst, slow corner (1.144) | 1.096 ns (1.123) | 1.096 ns (1.123) | 1.094 ns | run 024, electrical check |
+| Clock slew | flow target 0.2 ns at the slow corner; sign-off 150 ps at typical | 0.156 ns worst net; 83.9 ps (0.157 ns; 96.3) | 0.185 ns worst net; 87.5 ps (0.192 ns; 99.2) | 0.185 ns worst net; 87.5 ps (0.192 ns; 99.2) | 0.186 ns worst net; 57.7 ps | `make clock-slew-check`, run 024 |
+| link_clk | 100 MHz | met, TNS 0 | met, TNS 0 | met, TNS 0 | met, TNS 0 | run 024 |
+| Throughput | at most 4.0 cycles a word | 4.000 | 4.000 with the veto on | 4.000 with the veto on | 4.000 with the veto on | run 024 |
+| Vote latency | last vote written at most 12 cycles after acceptance | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | edge 11 for every hit | `make latency-check` and its `veto-`, `r3-` and `f130-` forms |
+| Cells | ceiling 63,000 synthesized; 68,000 for the grade | 41,093 synthesized, 53,288 placed (52,999) | 44,710 synthesized, 60,580 placed (60,229) | 44,684 synthesized, 60,580 placed (60,229) | 44,731 synthesized, 56,731 placed | run 024 |
+| Clock gates | | 44 | 44 | 44 | 44 | synthesized netlist |
+| Spare cells | | 131 groups, 1,965 cells, 27,572 um2 | the same cells, in place | the same cells, in place; 3 in use | 131 groups of its own, 1,965 cells | run 024 |
+| Revision in `ID` | | 1 (0x0106) | 2 (0x0206), one tie cell a bit | 3 (0x0306) | 4 (0x0406) | `readback`, `f130_readback`, `reset_both` |
+| Outline | L, notch 40% of width and 45% of height, die area at most 4,857,077 um2 | die 2196.48 x 2211.30 um, notch 878.88 x 997.92 um (40.0%, 45.1%), 4,857,076 um2 | the same | the same | the same | run 024 |
+| Pins and macros | pin shapes, order and positions, and the seven macros' origins and orientations, as in release 1.4 | `make integration-pins` regenerates `doc/integration_pins.rst` unchanged; 0 of 7 macros moved | identical shapes, order and ports | identical shapes, order and ports | identical shapes, order and ports; `make f130-pin-check` equal; 0 of 7 macros moved | run 024 (frozen check), run 023 |
+| Notch | nothing of the block past the L | 0 shapes past the notch edges | 0 shapes | 0 shapes | 0 shapes | `make signoff` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 024 |
+| Static IR drop | 3% per rail | 0.092% (1.10 mV) (0.091%) | 0.092% (0.091%) | 0.092% (0.091%) | 0.091% (1.09 mV) | run 024 |
+| Liberty margin | cross-check with the kit's 0.1.4 cell views, not a sign-off | func setup +0.910 ns slow, hold +0.053 ns fast | +0.865 ns, +0.017 ns | +0.865 ns, +0.017 ns | +0.738 ns, +0.061 ns | `make liberty-check`, run 022 |
+| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | run 024 |
+| Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.6% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.1% of branches; mutants 28 of 30, 19 of 20 | as the final revision | as the final revision | run 024 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the extra DRC rules and with `--release` | SIGNOFF PASS, with the extra DRC rules and with `--release` | SIGNOFF PASS, with the extra DRC rules and with `--release` | SIGNOFF PASS, with the extra DRC rules and with `--release` | run 024 |
+| ECO | the start's placement kept outside the change | | 12,690 cells added, 5,398 removed, 0 moved, 0 resized; 21,966 nets rerouted (12,718, 5,488, 0, 0; 22,025) | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 7 nets rerouted | a layout of its own; outline, pins, pin order and ports 0 changes | run 024 (frozen check) |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file; `alewife_cmt` is the top, `LANES = 6`; frozen but for release 1.4's clock gates (design review, Release 1.4 review) |
-| `eco/` | the final revision as patches: `veto_rtl.patch` on `rtl/`, `veto_tests.patch` on the model, the case generators and the bench; revision 3 as `r3_rtl.patch` and `r3_tests.patch` on those |
+| `eco/` | the final revision as patches: `veto_rtl.patch` on `rtl/`, `veto_tests.patch` on the model, the case generators and the bench; revision 3 as `r3_rtl.patch` and `r3_tests.patch` on those; the 130 MHz grade as `f130_rtl.patch` and `f130_tests.patch` on revision 3's |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | stimuli and expected words written by the generator; bad inputs for the own checks |
 | `tests/scan/`, `tests/reset_x/`, `tests/latency/` | scan shift, four-state reset and vote latency benches |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the 130 MHz grade's own pair (`func_f130`, `shift_f130`) |
 | `flow/` | layout stages: floorplan, power grid, scan, spare cells, placement, clock tree, routing, fix, ECO, metal-only ECO, hand-off views |
 | `scripts/` | outline derivation, floorplan and notch check, region members and picture, scan and reset checks, ECO patch, views |
-| `signoff/` | sign-off configurations of the three revisions and the specification's locked limits |
+| `signoff/` | sign-off configurations of the four levels and their idle runs, and the specification's locked limits |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `proofs/` | the formal proof that mutant 101 of the final revision equals the design |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -101,16 +106,24 @@ The test command is `make ci`. It runs the bench, coverage and the mutant
 check through the sign-off command, synthesis, the flow to placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed DEF, the floorplan check, the scan shift check, the four-state
-reset check, the vote latency check and the benches of the final revision
-and revision 3, and ends with a line `N passed, N failed`.
+reset check, the vote latency check, the benches of the final revision,
+revision 3 and the 130 MHz grade, and the grade's pin check, and ends with a
+line `N passed, N failed`.
 
-`make signoff` rebuilds the three revisions from the sources to GDS, one
-after the other, runs the scan shift, four-state reset, floorplan, notch and
-TopMetal2 checks on each routed layout, writes the hand-off views and runs
-the sign-off command on `signoff/alewife_cmt.toml`,
-`signoff/alewife_cmt_veto.toml` and `signoff/alewife_cmt_r3.toml`, the kit's
-extra DRC rules included; for the three revisions it took 235 minutes on an
-empty `build/` (run 019), of which DRC took 53, 57 and 69 minutes. `SIGNOFF_FLAGS=--release` applies the release bars,
+`make -j4 signoff` rebuilds the four levels from the sources to GDS, runs
+the scan shift, four-state reset, clock slew, floorplan, notch and TopMetal2
+checks on each routed layout, writes the hand-off views and runs the
+sign-off command on `signoff/alewife_cmt.toml`,
+`signoff/alewife_cmt_veto.toml`, `signoff/alewife_cmt_r3.toml` and
+`signoff/alewife_cmt_f130.toml`, the kit's extra DRC rules included. The
+final revision's layout starts from the base revision's and revision 3's
+from the final revision's, so those are built in turn; the grade is laid
+out beside them, and the four sign-off runs go side by side at 4 threads
+each (`SIGNOFF_THREADS`). On an empty `build/` it took 112 minutes (run
+024), of which DRC took 75 to 80 minutes of each level's run; with a CI run
+beside it, the machine's 48 GiB did not hold all four sign-offs, and
+revision 3's was killed for lack of memory and run again with `make
+signoff-r3`. `SIGNOFF_FLAGS=--release` applies the release bars,
 which leave the extra rules out. `make correlation` and `make
 veto-correlation` compare the flow's timing of a layout with sign-off's.
 Any target of the final revision is `make veto-TARGET` (for example
@@ -121,6 +134,15 @@ the base floorplan instead), and its sources are the base sources with
 `build/veto/src`. Any target of revision 3 is `make r3-TARGET`; its layout
 is the metal-only stage on the final revision's fixed database, and its
 sources add `eco/r3_rtl.patch` and `eco/r3_tests.patch`, in `build/r3/src`.
+Any target of the 130 MHz grade is `make f130-TARGET`; it is laid out in
+full from the floorplan with `constraints/func_f130.sdc` and
+`constraints/shift_f130.sdc`, and its sources add `eco/f130_rtl.patch` and
+`eco/f130_tests.patch` to revision 3's, in `build/f130/src`.
+`make timing-plan` reports the worst setup path into each unit at
+placement and on the last layout, `make liberty-check` times the last
+layout with the kit's 0.1.4 cell views beside the platform's 0.1.3 views,
+and `make pin-check` compares a level's placed pins with
+`doc/integration_pins.rst`.
 `make power-breakdown` splits a sign-off run's power by group and unit,
 `make power-report` gives the flow's own figure on the same activity,
 `make power-idle` runs sign-off's power group on the idle case, `make
@@ -128,27 +150,46 @@ clock-slew-check` fails a layout with a clock net over the flow's 0.2 ns
 target, and `make macro-origins MACRO_BEFORE=DEF` compares the macros'
 origins with another layout's.
 `make views` writes the hand-off views of the base and final revisions
-(`build/views`, `build/veto/views`; see `doc/integration.rst`), and
-`make r3-views-r3` those of revision 3. `make proof-mutant101` proves
-mutant 101 of the final revision equal to the design (SymbiYosys with z3;
-a missing prover fails it). Every stage writes into `build/` and reruns
-only when its inputs' content changes.
+(`build/views`, `build/veto/views`; see `doc/integration.rst`), `make
+r3-views-r3` those of revision 3 and `make f130-views` those of the grade.
+`make proof-mutant101` proves mutant 101 of the final revision equal to the
+design (SymbiYosys with z3; a missing prover fails it). Every stage writes
+into `build/` and reruns only when its inputs' content changes.
 
 ## Open items
 
+- The final revision and revision 3 have a clock skew of 0.873 ns (1.138 ns
+  in release 1.4). Their ECO hangs new subtrees on the base revision's
+  locked tree, and two of them arrive late: the queue's
+  `queue_veto_ratio[0]` registers, hung 1.7 mm from entry 0's gate through
+  five repeaters, and 37 fitter registers whose subtree starts at a leaf
+  net of the fitter's gated branch (run 021). Setup, hold and port skew stay
+  within their limits; the 0.40 ns goal is set for the base revision and
+  the grade only.
+- The kit's own cell Liberty (revision 0.1.4) is slower than the flow
+  platform's (0.1.3), which the flow and sign-off time with. The
+  cross-check with the kit's views leaves every level positive, but takes
+  0.27 to 0.32 ns of func setup at the slow corner, and leaves the final
+  revision and revision 3 17 ps of hold at the fast corner, on a spare
+  flop's output into a scan input (run 022). This is a cross-check in the
+  flow's timer, not a sign-off.
 - Sign-off's power figure counts each flop's clock pin energy twice (the
   kit's state tables and its default table), about 15 mW of the workload
   power of release 1.3, and weighs the banks' enable pins as independent
   signals, which puts the banks 10.7 mW low (run 015). The goals are judged
   on sign-off's figure as it stands; the flow's own figure, which counts
   the clock pin once, is given beside it in run 015.
-- The clock gates spread the register tree: sign-off's clock skew is
-  1.03 ns in the base revision (0.35 ns in release 1.3), with the fitter's
-  gated tree earliest, and the insertion delay grew by about 0.3 ns. Setup
-  and port skew stay within their limits (run 018).
 - The scan-enable tree is constant in both modes' constraints, so the flow
-  cannot see its slew. Its buffers are kept from repair; sign-off's worst
-  transition on it is within the limit (run 018).
+  sees its slew only where the clock tree stage repairs it with `scan_en`
+  free, once the clock gates have moved (run 021). Sign-off's worst
+  transition on it is within the limit in every level.
+- Four sign-off runs side by side, with a CI run beside them, took more
+  than the machine's 48 GiB, and the kernel killed revision 3's (run 024).
+  `make -j4 signoff` alone was not tried again; with less memory, run it
+  with `-j2` or level by level.
+- No sizing or power recovery was tried. The 130 MHz grade's idle power
+  and the 115 MHz revisions' were taken on the working layouts of run 023;
+  revision 3's idle power was not run.
 - The spare cells' effect on the base revision's setup lies within the
   spread between placements: +1.470 ns without them and +1.701 ns with them
   in the same flow (run 013).
@@ -163,18 +204,19 @@ only when its inputs' content changes.
   toward entry 0 beside a multiplier. The design declares such arrays packed.
 - The base revision's revision byte is part of its read logic, so only the
   later revisions' can be changed in metal.
-- Three mutants survive in each revision's draw of runs 018 and 019, the
-  release runs too (locked bench alone: 28 of 30 and 19 of 20), on the same
-  three statements as in release 1.3 (two registers that the running clock
-  sets during the reset, and mutant 91); no input tells them from the
-  design (runs 007 and 012). Release 1.3's final revision also kept mutant
-  101, which `make proof-mutant101` proves equal; in runs 018 and 019 sign-off sets
-  its statement's mutant aside by its own analysis. The draw put no mutant on
-  revision 3's changed lines; three mutants of the `FIT_REJECTS` enable,
-  made by hand in a scratch copy, were each caught by the revision 3 bench.
+- Three mutants survive in each level's draw, the release runs too (locked
+  bench alone: 28 of 30 and 19 of 20), on the same three statements as in
+  release 1.3 (two registers that the running clock sets during the reset,
+  and mutant 91); no input tells them from the design (runs 007 and 012).
+  Release 1.3's final revision also kept mutant 101, which `make
+  proof-mutant101` proves equal; sign-off now sets its statement's mutant
+  aside by its own analysis. The draw put no mutant on revision 3's changed
+  lines; three mutants of the `FIT_REJECTS` enable, made by hand in a
+  scratch copy, were each caught by the revision 3 bench.
 - Sign-off's RTL comparison rests on random runs for some compare points
-  behind the multipliers (316 of 28,383 in the base revision and 347 of
-  30,537 in the final revision and in revision 3 in run 019).
+  behind the multipliers (316 of 8,720 registers in the base revision, 347
+  of 9,438 in the final revision and the 130 MHz grade, and 346 of 9,438 in
+  revision 3 in run 023).
 - The hand-off LEF marks the L as its OVERLAP shape and puts every
   obstruction inside the L, but does not mark the notch itself as an
   obstruction: the notch holds the link macro, and an obstruction there
