@@ -94,8 +94,16 @@ set_false_path -hold -from $link_to_core -to [get_clocks core_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n link_rst_n}]
 
-# the reset pins are asynchronous and here reach only the clear pins of their
-# synchronizers, whose outputs time the release
+# The pins get their own clock's budget only so that the first stage of each
+# domain reset, which samples its pin, has a launch clock. The bound below
+# replaces the clock's requirement.
+set_input_delay {*}$core_outside -max 3.5 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$link_outside -max 3.5 [get_ports link_rst_n]
+set_input_delay {*}$link_outside -min 0.0 [get_ports link_rst_n]
+
+# the reset pins are asynchronous and here reach only their synchronizers: the
+# first stage of each domain reset, and the clear pins of the port flops' pair
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 # asserted at any time, so no hold relation to either clock
 set_false_path -hold -from $reset_inputs

@@ -94,6 +94,14 @@ set_false_path -hold -from $link_to_core -to [get_clocks core_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n link_rst_n}]
 
+# The pins get their own clock's budget only so that the first stage of each
+# domain reset, which samples its pin, has a launch clock. The bound below
+# replaces the clock's requirement.
+set_input_delay {*}$core_outside -max 16.0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$link_outside -max 16.0 [get_ports link_rst_n]
+set_input_delay {*}$link_outside -min 0.0 [get_ports link_rst_n]
+
 # the reset pins are asynchronous and, with the synchronizers bypassed, clear
 # every flop of their domain directly
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs

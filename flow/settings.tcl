@@ -78,7 +78,7 @@ set scan_twins {
 }
 set scan_chains 8
 set link_chain 7
-set sync_first_stage {\.stage1([^0-9A-Za-z_]|$)}
+set sync_first_stage {\.(port_)?stage1([^0-9A-Za-z_]|$)}
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 

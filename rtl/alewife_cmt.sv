@@ -27,6 +27,8 @@ module alewife_cmt #(
 
   logic core_rst_sync_n;
   logic link_rst_sync_n;
+  logic core_port_rst_n;
+  logic link_port_rst_n;
   logic core_in_reset;
 
   logic word_valid;
@@ -92,14 +94,16 @@ module alewife_cmt #(
     .clk(core_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_sync_n)
+    .rst_out_n(core_rst_sync_n),
+    .port_rst_n(core_port_rst_n)
   );
 
   cmt_reset_sync u_link_reset (
     .clk(link_clk),
     .rst_in_n(link_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(link_rst_sync_n)
+    .rst_out_n(link_rst_sync_n),
+    .port_rst_n(link_port_rst_n)
   );
 
   // The clock gates are held open while the core is in reset, so gated
@@ -113,6 +117,7 @@ module alewife_cmt #(
   ) u_ingress (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .port_rst_n(core_port_rst_n),
     .scan_en(scan_en),
     .hit_data(hit_data),
     .hit_type(hit_type),
@@ -282,8 +287,10 @@ module alewife_cmt #(
   cmt_link_out u_link_out (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
+    .core_port_rst_n(core_port_rst_n),
     .link_clk(link_clk),
     .link_rst_n(link_rst_sync_n),
+    .link_port_rst_n(link_port_rst_n),
     .ans_valid(ans_valid),
     .ans_data(ans_data),
     .ans_ready(ans_ready),

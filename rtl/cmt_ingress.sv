@@ -3,6 +3,7 @@ module cmt_ingress #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic [31:0] hit_data,
   input  logic [1:0] hit_type,
@@ -25,6 +26,7 @@ module cmt_ingress #(
   import cmt_pkg::*;
 
   logic accept;
+  logic accept_open;
   logic [1:0] gap_count;
   logic [1:0] gap_next;
   logic [7:0] word_addr;
@@ -53,7 +55,7 @@ module cmt_ingress #(
   logic [31:0] answer0;
   logic [31:0] answer1;
 
-  assign accept = hit_valid & hit_ready;
+  assign accept = hit_valid & accept_open;
 
   // input word register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,6 +102,16 @@ module cmt_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accept_open <= 1'b0;
+    end else begin
+      accept_open <= clear_done & (gap_next == 2'd0) & ~answer_wait;
+    end
+  end
+
+  // A copy for the port alone, which falls with the pin. The core still takes
+  // a word in the two edges before its own reset, and the reset discards it.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       hit_ready <= 1'b0;
     end else begin
       hit_ready <= clear_done & (gap_next == 2'd0) & ~answer_wait;

@@ -1,8 +1,10 @@
 module cmt_link_out (
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic core_port_rst_n,
   input  logic link_clk,
   input  logic link_rst_n,
+  input  logic link_port_rst_n,
   input  logic ans_valid,
   input  logic [63:0] ans_data,
   output logic ans_ready,
@@ -98,31 +100,37 @@ module cmt_link_out (
   // seen after the reset is taken as the answer to this request. That is safe
   // because a reset of the specification's minimum length outlasts the read
   // side's reaction to the request, which takes at most three link_clk cycles.
+  // The request therefore rises with the pin, ahead of the core's own reset.
+  logic [1:0] write_next;
+
+  always_comb begin
+    write_next = write_state;
+    case (write_state)
+      WRITE_RUN: begin
+        if (read_reset_seen) write_next = WRITE_REQUEST;
+      end
+      WRITE_REQUEST: begin
+        if (acknowledge_seen) write_next = WRITE_RELEASE;
+      end
+      default: begin
+        if (!acknowledge_seen) write_next = read_reset_seen ? WRITE_REQUEST : WRITE_RUN;
+      end
+    endcase
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_state <= WRITE_REQUEST;
+    end else begin
+      write_state <= write_next;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_port_rst_n) begin
+    if (!core_port_rst_n) begin
       clear_request <= 1'b1;
     end else begin
-      case (write_state)
-        WRITE_RUN: begin
-          if (read_reset_seen) begin
-            write_state <= WRITE_REQUEST;
-            clear_request <= 1'b1;
-          end
-        end
-        WRITE_REQUEST: begin
-          if (acknowledge_seen) begin
-            write_state <= WRITE_RELEASE;
-            clear_request <= 1'b0;
-          end
-        end
-        default: begin
-          if (!acknowledge_seen) begin
-            write_state <= read_reset_seen ? WRITE_REQUEST : WRITE_RUN;
-            clear_request <= read_reset_seen;
-          end
-        end
-      endcase
+      clear_request <= write_next == WRITE_REQUEST;
     end
   end
 
@@ -160,15 +168,15 @@ module cmt_link_out (
   // read side
   logic fifo_ready;
   logic load;
+  logic output_full;
 
   assign fifo_ready = read_run && !request_seen && write_gray_seen != read_gray;
-  assign load = fifo_ready && (!cand_valid || cand_ready);
+  assign load = fifo_ready && (!output_full || cand_ready);
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       read_run <= 1'b0;
       read_acknowledge <= 1'b0;
-      read_reset <= 1'b1;
     end else if (read_acknowledge) begin
       if (!request_seen) begin
         read_run <= 1'b1;
@@ -177,6 +185,14 @@ module cmt_link_out (
     end else if (request_seen) begin
       read_run <= 1'b0;
       read_acknowledge <= 1'b1;
+    end
+  end
+
+  // the link reset's flag rises with the pin, like the core's request
+  always_ff @(posedge link_clk or negedge link_port_rst_n) begin
+    if (!link_port_rst_n) begin
+      read_reset <= 1'b1;
+    end else if (!read_acknowledge && request_seen) begin
       read_reset <= 1'b0;
     end
   end
@@ -194,12 +210,25 @@ module cmt_link_out (
   // output register, kept through a core reset until taken
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      cand_valid <= 1'b0;
+      output_full <= 1'b0;
       cand_kind <= 1'b0;
       cand_data <= '0;
     end else if (load) begin
-      cand_valid <= 1'b1;
+      output_full <= 1'b1;
       {cand_kind, cand_data} <= storage[read_binary[2:0]];
+    end else if (cand_ready) begin
+      output_full <= 1'b0;
+    end
+  end
+
+  // A copy of output_full for the port alone, which falls with the pin. The
+  // read pointer crosses to the core, so it steps on output_full, which the
+  // link side's own reset clears at a clock edge.
+  always_ff @(posedge link_clk or negedge link_port_rst_n) begin
+    if (!link_port_rst_n) begin
+      cand_valid <= 1'b0;
+    end else if (load) begin
+      cand_valid <= 1'b1;
     end else if (cand_ready) begin
       cand_valid <= 1'b0;
     end

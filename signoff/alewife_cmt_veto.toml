@@ -47,7 +47,7 @@ reason = "Scan flops replace the flops after the floorplan and the chains are st
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
-reason = "Each reset pin is asserted asynchronously and released through a two-stage synchronizer in its own domain."
+reason = "Each reset pin reaches only two-stage synchronizers in its own domain: the domain reset, taken and released at a clock edge, and the port flops' reset, asserted with the pin and released at a clock edge."
 
 [[crossing]]
 scheme = "other"
