@@ -128,6 +128,10 @@ RESET_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(OWN_CHECK_THREADS) --
 LATENCY_THREADS := 2
 LATENCY_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(LATENCY_THREADS) --seed 1 --top vote_latency_tb -f
 
+# core reset alone with a skewed reset tree, on the RTL, with the kit's cell
+# models and the macros' functional models
+RESET_SKEW_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads 2 --seed 1 --top reset_skew_tb -f
+
 # clock tree and routing
 BACKEND_THREADS := 8
 BACKEND_FLAGS := -exit -no_splash -threads $(BACKEND_THREADS)
