@@ -309,6 +309,31 @@ clean-latency:
 
 all: latency-check
 
+# every word on the link after a core reset alone against the words written
+# before it, with the skew of the reset tree modelled, on the RTL
+RESET_SKEW_BENCH := tests/reset_skew/reset_skew_tb.sv
+
+.PHONY: reset-skew-check clean-reset-skew
+
+reset-skew-check: $(BUILD)/reset_skew/report.txt
+
+$(STAMPS)/reset_skew.sha256: $(RTL_FILES) $(RESET_SKEW_BENCH) scripts/reset_skew.py $(CELL_MODELS) $(MACRO_MODELS) \
+  tools/tools.mk FORCE
+	$(call stamp,$(RESET_SKEW_SIM))
+
+$(BUILD)/reset_skew/report.txt: $(STAMPS)/reset_skew.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/reset_skew.py --rtl $(RTL_FILES) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --bench $(RESET_SKEW_BENCH) --simulator "$(RESET_SKEW_SIM)" --out $(@D) > $(@D)/check.log 2>&1 \
+	  || { tail -30 $(@D)/check.log; exit 1; }
+
+CI_STEPS += reset-skew-check
+
+clean: clean-reset-skew
+
+clean-reset-skew:
+	rm -rf $(BUILD)/reset_skew $(STAMPS)/reset_skew.sha256
+
 # clock tree, routing and the final views
 # the netlist patch: the new logic in front of every register input that the
 # final revision changes or adds
