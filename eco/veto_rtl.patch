@@ -1,7 +1,7 @@
 diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
 --- a/rtl/alewife_cmt.sv
 +++ b/rtl/alewife_cmt.sv
-@@ -71,6 +71,8 @@
+@@ -73,6 +73,8 @@
    logic [7:0] head_trim;
    logic [8:0] head_min_hits;
    logic [13:0] head_span_min;
@@ -10,7 +10,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
    logic head_take;
  
    logic fitter_clk;
-@@ -86,6 +88,7 @@
+@@ -88,6 +90,7 @@
    logic [15:0] fit_drops;
    logic [15:0] fit_rejects;
    logic [15:0] records;
@@ -18,7 +18,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
  
    // resets
    cmt_reset_sync u_core_reset (
-@@ -127,6 +130,7 @@
+@@ -132,6 +135,7 @@
      .fit_drops(fit_drops),
      .fit_rejects(fit_rejects),
      .records(records),
@@ -26,7 +26,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .ans_valid(ans_valid),
      .ans_data(ans_data),
      .ans_ready(ans_ready)
-@@ -235,6 +239,8 @@
+@@ -240,6 +244,8 @@
      .head_trim(head_trim),
      .head_min_hits(head_min_hits),
      .head_span_min(head_span_min),
@@ -35,7 +35,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .head_take(head_take),
      .queue_drops(queue_drops)
    );
-@@ -264,6 +270,8 @@
+@@ -269,6 +275,8 @@
      .head_trim(head_trim),
      .head_min_hits(head_min_hits),
      .head_span_min(head_span_min),
@@ -44,7 +44,7 @@ diff -ruN a/rtl/alewife_cmt.sv b/rtl/alewife_cmt.sv
      .head_take(head_take),
      .rd_req(store_rd_req),
      .rd_word(store_rd_word),
-@@ -275,7 +283,8 @@
+@@ -280,7 +288,8 @@
      .rec_ready(rec_ready),
      .fit_drops(fit_drops),
      .fit_rejects(fit_rejects),
@@ -619,7 +619,7 @@ diff -ruN a/rtl/cmt_fitter.sv b/rtl/cmt_fitter.sv
 +            end else if (pass == 2'd2) begin
                span <= 14'(u_max - u_min);
                t0 <= tref + 14'(u_min);
-+              scale_divisor <= 15'(14'(u_max - u_min)) + 15'd1;
++              scale_divisor <= {1'b0, 14'(u_max - u_min)} + 15'd1;
                divide_go <= 1'b1;
 -              state <= DIV_RESIDUAL;
 +              state <= DIV_SCALE;
@@ -700,7 +700,7 @@ diff -ruN a/rtl/cmt_fitter.sv b/rtl/cmt_fitter.sv
 diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
 --- a/rtl/cmt_ingress.sv
 +++ b/rtl/cmt_ingress.sv
-@@ -17,6 +17,7 @@
+@@ -18,6 +18,7 @@
    input  logic [15:0] fit_drops,
    input  logic [15:0] fit_rejects,
    input  logic [15:0] records,
@@ -708,7 +708,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
    output logic ans_valid,
    output logic [63:0] ans_data,
    input  logic ans_ready
-@@ -38,8 +39,11 @@
+@@ -40,8 +41,11 @@
    logic [7:0] trim;
    logic [8:0] min_hits;
    logic [13:0] span_min;
@@ -720,7 +720,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
    logic read_edge1;
    logic read_edge2;
    logic [23:0] local_value;
-@@ -126,6 +130,8 @@
+@@ -138,6 +142,8 @@
        trim <= RESET_TRIM;
        min_hits <= RESET_MIN_HITS;
        span_min <= RESET_SPAN_MIN;
@@ -729,7 +729,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
      end else begin
        case (word_addr)
          ADDR_THRESHOLD: threshold <= word_data[11:0];
-@@ -135,6 +141,10 @@
+@@ -147,6 +153,10 @@
          ADDR_TRIM: trim <= word_data[7:0];
          ADDR_MIN_HITS: min_hits <= word_data[8:0];
          ADDR_SPAN_MIN: span_min <= word_data[13:0];
@@ -740,7 +740,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
          default: ;
        endcase
      end
-@@ -155,6 +165,13 @@
+@@ -167,6 +177,13 @@
      end
    end
  
@@ -754,7 +754,7 @@ diff -ruN a/rtl/cmt_ingress.sv b/rtl/cmt_ingress.sv
    // register reads
    always_comb begin
      case (word_addr)
-@@ -165,14 +182,15 @@
+@@ -177,14 +194,15 @@
        ADDR_TRIM: local_value = 24'(trim);
        ADDR_MIN_HITS: local_value = 24'(min_hits);
        ADDR_SPAN_MIN: local_value = 24'(span_min);
