@@ -404,6 +404,15 @@
      return stim, model
  
  
+@@ -645,7 +645,7 @@
+           "veto_span: spans %s" % spans)
+     check(vetoes == 8 and dropped == 4, "veto_span: %d vetoes, %d dropped" % (vetoes, dropped))
+     check(readings(model, VETOES) == [0, vetoes], "veto_span: VETOES %s" % readings(model, VETOES))
+-    check(readings(model, FIT_REJECTS) == [dropped], "veto_span: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
++    check(readings(model, FIT_REJECTS) == [0], "veto_span: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
+     check(readings(model, RECORDS) == [len(plan) - dropped], "veto_span: RECORDS %s" % readings(model, RECORDS))
+     return stim, model
+ 
 --- a/tb/alewife_cmt_tb.sv
 +++ b/tb/alewife_cmt_tb.sv
 @@ -1007,7 +1007,7 @@

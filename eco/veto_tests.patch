@@ -266,7 +266,7 @@
          check(set(answers[address]) == {0}, "readback: unused 0x%02x" % address)
 --- /dev/null
 +++ b/model/gen_veto_cases.py
-@@ -0,0 +1,554 @@
+@@ -0,0 +1,683 @@
 +#!/usr/bin/env python3
 +import os
 +import random
@@ -790,11 +790,140 @@
 +    check(4800 <= words <= 5200 and len(idles) == 1, "veto_workload: %d words, %d idles" % (words, len(idles)))
 +    return stim, model
 +
++
++# A span from 8,192 up has bit 13 set, so a 15-bit divisor that widens the span
++# as a signed value is 16,384 too large, and 0 at a span of 16,383
++def widened_scale(span):
++    divisor = (span + 1 + ((span >> 13) << 14)) % (1 << 15)
++    if divisor == 0 or divisor == span + 1:
++        return None
++    return tdiv(1 << 20, divisor)
++
++
++# that scale where it exists, and one step either side of the right K
++def wrong_scales(span):
++    scale = tdiv(1 << 20, span + 1)
++    return [scale - 1, scale + 1] + [widened for widened in [widened_scale(span)] if widened is not None]
++
++
++# segment sums at another scale, with the segment cut to its 4 bits
++def sums_at(points, charges, scale):
++    ticks = [tick for wire, tick in points]
++    sums = [0] * SEGMENTS
++    for tick, charge in zip(ticks, charges):
++        sums[(((tick - min(ticks)) * scale) >> 16) % SEGMENTS] += charge
++    return sums
++
++
++def least_ratio(sums):
++    return -(-256 * max(sums) // sum(sums))
++
++
++# whether a wrong scale changes the outcome at the least RATIO not exceeded or the one below it
++def caught(points, charges, scale):
++    sums = sums_of(points, charges)
++    moved = sums_at(points, charges, scale)
++    ratio = least_ratio(sums)
++    return any(exceeded(moved, setting) != exceeded(sums, setting) for setting in (ratio, ratio - 1))
++
++
++def case_veto_span():
++    stim = VetoStim(35)
++    plan = []
++
++    # With every coefficient at 0 each hit votes rho 0 in every bin and lies in
++    # band, so each lane releases one candidate of all 17 hits. The span is
++    # 8,192, K = 127, and segment 0 holds the first two hits.
++    stim.note("span 8192 in every lane, ratio 31 with DROP set")
++    stim.setup(threshold=16)
++    stim.ratio(DROP | 31)
++    example = [(100 + index, 1000 + 512 * index) for index in range(17)]
++    stim.charged(example, [100] * len(example))
++    stim.marker()
++    stim.idle(6 * 1300)
++    stim.read(VETOES)
++    sums = sums_of(example, [100] * len(example))
++    check(sums == [200] + [100] * 15 and least_ratio(sums) == 31, "example: sums %s" % sums)
++    check(widened_scale(8192) == 42 and caught(example, [100] * len(example), 42), "example: K = 42 not caught")
++    for lane in range(LANES):
++        plan.append((4 * lane + 3, 0, sums, DROP | 31))
++
++    stim.note("configuration")
++    stim.program(threshold=30, decay=3, band=8192, trim=32, min_hits=16)
++
++    # Each track is a straight line with its hit of greatest tick moved to give
++    # the exact span. Its newest hit fixes tref, and must lie where every other
++    # hit's u stays within the signed 14 bits.
++    def spanned(angle, first, step, count, span):
++        rho, points = stim.plant(angle, first, count, step=step, jitter=0)
++        ticks = [tick for wire, tick in points]
++        far = ticks.index(max(ticks))
++        points[far] = (points[far][0], ticks[far] + span - (max(ticks) - min(ticks)))
++        ticks = [tick for wire, tick in points]
++        check(max(ticks) - min(ticks) == span, "angle %d: span %d" % (angle, max(ticks) - min(ticks)))
++        lowest = min(ticks) + max(0, span - 8191)
++        highest = min(ticks) + min(span, 8192)
++        newest = min(range(count), key=lambda index: abs(2 * ticks[index] - lowest - highest))
++        check(lowest <= ticks[newest] <= highest, "angle %d: no hit for tref at span %d" % (angle, span))
++        return rho, points, newest
++
++    # wire step and count give |slope| x step x (count - 1) within one tick of the span
++    layouts = [(8191, 6, 60, 4, 33), (8192, 2, 40, 2, 129), (8193, HALF + 6, 150, 1, 129),
++               (9000, HALF + 3, 60, 5, 46), (10000, 8, 200, 1, 126), (12000, 3, 30, 3, 101),
++               (16000, HALF + 8, 80, 2, 101), (16383, 6, 20, 2, 129)]
++    for number, (span, angle, first, step, count) in enumerate(layouts):
++        rho, points, newest = spanned(angle, first, step, count, span)
++        for attempt in range(200):
++            charges = [stim.rng.randrange(60, 140) for _ in points]
++            if all(caught(points, charges, scale) for scale in wrong_scales(span)):
++                break
++        else:
++            raise AssertionError("span %d: no charges that every wrong K changes" % span)
++        ratio = least_ratio(sums_of(points, charges))
++
++        # DROP goes with the lower ratio in every second pair, so that one is dropped
++        settings = [ratio, DROP | (ratio - 1)] if number % 2 else [DROP | ratio, ratio - 1]
++        for repeat, setting in enumerate(settings):
++            stim.note("span %d, ratio %d%s" % (span, setting & 0x1FF, " with DROP set" if setting & DROP else ""))
++            if repeat:
++                rho, points, newest = spanned(angle, first, step, count, span)
++            order = [index for index in range(count) if index != newest] + [newest]
++            stim.ratio(setting)
++            stim.hits([stim.noise() for _ in range(300 - count)])
++            stim.charged([points[index] for index in order], [charges[index] for index in order])
++            stim.marker()
++            stim.idle(400)
++            sums = sums_of(points, charges)
++            check(exceeded(sums, setting) == (setting & 0x1FF < ratio), "span %d: sums %s" % (span, sums))
++            plan.append((angle, rho, sums, setting))
++
++    stim.idle(1500)
++    stim.read(VETOES)
++    stim.read(FIT_REJECTS)
++    stim.read(RECORDS)
++    stim.end()
++
++    model = run(stim)
++    vetoes = verify("veto_span", model, plan)
++    dropped = sum(exceeded(sums, setting) and setting & DROP != 0 for angle, rho, sums, setting in plan)
++    lanes = [decode(record) for record in model.records[:LANES]]
++    check(all((record["span"], record["t0"], record["votes"], record["flags"]) == (8192, 1000, 17, 1)
++              for record in lanes), "veto_span: example records %s" % lanes)
++    spans = [int(text.split(" span=")[1].split()[0]) for edge, text in model.trace if text.startswith("fit ")]
++    check(spans == [8192] * LANES + [layout[0] for layout in layouts for repeat in range(2)],
++          "veto_span: spans %s" % spans)
++    check(vetoes == 8 and dropped == 4, "veto_span: %d vetoes, %d dropped" % (vetoes, dropped))
++    check(readings(model, VETOES) == [0, vetoes], "veto_span: VETOES %s" % readings(model, VETOES))
++    check(readings(model, FIT_REJECTS) == [dropped], "veto_span: FIT_REJECTS %s" % readings(model, FIT_REJECTS))
++    check(readings(model, RECORDS) == [len(plan) - dropped], "veto_span: RECORDS %s" % readings(model, RECORDS))
++    return stim, model
++
 +CASE_LIST = [
 +    ("veto_tracks", case_veto_tracks),
 +    ("veto_ordering", case_veto_ordering),
 +    ("veto_readback", case_veto_readback),
 +    ("veto_workload", case_veto_workload),
++    ("veto_span", case_veto_span),
 +]
 +
 +
