@@ -389,10 +389,20 @@ module vote_latency_tb;
     link_rst_n = 1'b0;
     #1;
     $asserton(0);
-    watching = 1'b1;
-    #(RESET_NS - 1);
-    core_rst_n = 1'b1;
-    link_rst_n = 1'b1;
+
+    // the core takes the reset at the second edge after the fall
+    fork
+      begin
+        #(RESET_NS - 1);
+        core_rst_n = 1'b1;
+        link_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge core_clk);
+        #1;
+        watching = 1'b1;
+      end
+    join
 
     // bank clear
     ready_cycle = -1;

@@ -64,16 +64,19 @@ module reset_x_tb;
     end
   end
 
-  // control outputs must be known from the reset's assertion on
+  // hit_ready and cand_valid fall with their pins, so they must be known from
+  // the reset's assertion on; cand_kind and scan_out come from registers of
+  // the domains, which take the reset at the second edge of their clock
   bit watching = 1'b0;
   bit in_reset = 1'b0;
+  bit domains_reset = 1'b0;
   int unknown_samples = 0;
   int samples = 0;
   int reset_errors = 0;
 
   task automatic check_known(string event_name);
     samples++;
-    if ($isunknown({hit_ready, cand_valid, cand_kind, scan_out})) begin
+    if (domains_reset ? $isunknown({hit_ready, cand_valid, cand_kind, scan_out}) : $isunknown({hit_ready, cand_valid})) begin
       unknown_samples++;
       if (unknown_samples <= 10) begin
         $display("reset_x: unknown control output at %t (%s): hit_ready %b cand_valid %b cand_kind %b scan_out %b",
@@ -131,8 +134,18 @@ module reset_x_tb;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     in_reset = 1'b1;
+    fork
+      begin
+        fork
+          repeat (2) @(posedge core_clk);
+          repeat (2) @(posedge link_clk);
+        join
+        #0.5;
+        domains_reset = 1'b1;
+        $asserton(0);
+      end
+    join_none
     #0.5;
-    $asserton(0);
     watching = 1'b1;
     check_known("reset asserted");
     #(RESET_NS - 0.5);
