@@ -133,14 +133,16 @@ and the chip's clock tree must allow for it.
      - 0.425 ns
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
-time. Each is released through a two-stage synchronizer in its own domain,
-so the chip needs no release timing. Each reset must be held low for at
-least 4 cycles of ``core_clk`` and 4 cycles of ``link_clk`` (40 ns at the
-functional frequencies), and both clocks must run while a reset is asserted
-and after it. After ``core_rst_n`` rises the block
-clears its vote banks and raises ``hit_ready`` about 516 ``core_clk`` cycles
-later. The reset pins are bounded to 8 ns from the pin to their
-synchronizers and have no hold relation to either clock.
+time. Each is taken and released through a two-stage synchronizer in its
+own domain, so the chip needs no timing on either edge, and only
+``hit_ready`` and ``cand_valid`` fall at once with their pins. Each reset
+must be held low for at least 4 cycles of ``core_clk`` and 4 cycles of
+``link_clk`` (40 ns at the functional frequencies), and both clocks must
+run while a reset is asserted and after it. After ``core_rst_n`` rises the
+block clears its vote banks and accepts a word at the 516th ``core_clk``
+edge at the earliest (interface specification, Resets). The reset pins are
+bounded to 8 ns from the pin to their synchronizers and have no hold
+relation to either clock.
 
 Port budgets
 ------------

@@ -108,6 +108,9 @@ Ports
      -
      - Scan chain outputs
 
+Either clock may run at any frequency up to its rated one, at any ratio and
+phase to the other.
+
 Both links use valid and ready. A word moves at a rising edge of its clock
 at which valid and ready are both high. ``hit_valid`` may fall before the
 word is accepted. ``cand_valid`` stays high and ``cand_data`` and
@@ -270,7 +273,8 @@ on write and read as 0.
      - 16
      - 0
      - RO
-     - Track records written into the output FIFO (saturates)
+     - Track records written into the output FIFO, counted at the write
+       (saturates)
    * - 0x76
      - ``VETOES``
      - 16
@@ -314,12 +318,16 @@ A read returns one readback word on the output link, with ``cand_kind`` = 1:
 
 A read returns the value as left by every word accepted before it. The
 status counters are sampled at edge 2 after the read's acceptance, so a read
-of a counter sees every event up to then. Readback words leave in the order
-of their reads. Their order against track records is free.
+of a counter sees every event counted up to edge 1 and none counted at
+edge 2. Readback words leave in the order of their reads. Their order
+against track records is free.
 
-A read accepted while the output FIFO has room never delays the next word.
-While an answer waits because the FIFO write side shows full, ``hit_ready``
-stays low. The ingress holds up to two answers, so no read is ever lost.
+The answer is offered from edge 3 and written into the output FIFO at
+edge 4 when the FIFO has room, so a read accepted while the FIFO has room
+never delays the next word. Otherwise the answer waits, and ``hit_ready`` is
+low from edge 5 until it is written. Only the word accepted at edge 4 can
+follow such a read, and its answer, if it is a read, is the second one held.
+The ingress holds up to two answers, so no read is lost to a full FIFO.
 
 Vote
 ----
@@ -400,8 +408,8 @@ the core reset and saturates at 1,024. Markers and packets are not stored.
 Each queue entry records the ring address ``E`` that the first hit after its
 marker takes, and the fill count ``F`` at the marker. Its window is the
 ``N = min(256, F)`` hits before ``E``, at addresses ``E - 1`` down to ``E - N``
-(modulo 1,024). The entry's age is the number of hits written since its
-marker.
+(modulo 1,024). The entry's age at a take is the number of hits written
+since its marker, before the take edge.
 
 Fit
 ---
@@ -409,15 +417,19 @@ Fit
 The fitter takes the head of the queue at the edge after the entry is
 inserted, or at the edge after its previous fit ends, whichever is later.
 It starts the fit only if ``age + 321 <= 1024 - N`` at the take. Otherwise
-the entry is removed at its take edge and counted in ``FIT_DROPS``. Because
+the entry is removed at its take edge and counted in ``FIT_DROPS``, and the
+next head can be taken at the edge after. Because
 a fit lasts 1,280 cycles and at most 321 hits can arrive in that time, every
 started fit reads an intact window, whatever backpressure or stall came
 before it.
 
-A fit lasts exactly 1,280 cycles from its take to the edge at which its
-record is offered to the output FIFO. A fit that fails a line or the span
-check ends without a record and is counted in ``FIT_REJECTS`` at that same
-point (a candidate that the veto drops is counted as `Shower veto`_ says). At one hit every 4 cycles a
+A fit offers its record to the output FIFO exactly 1,280 cycles after its
+take. The record is written into the FIFO, and counted in ``RECORDS``, at
+the next edge at which the FIFO has room and no readback word is written,
+and the fit ends at that write, one edge after the offer at the earliest. A
+fit that fails a line or the span check ends without a record 1,280 cycles
+after its take and is counted in ``FIT_REJECTS`` there (a candidate that the
+veto drops is counted as `Shower veto`_ says). At one hit every 4 cycles a
 marker's batch therefore gets two fits: the first starts at an age of a few
 hits, the second at about 325, and the third would start at about 645,
 above the limit of 447, so it and the rest of the batch are dropped.
@@ -585,15 +597,15 @@ Each fit that is started counts as follows:
      - 0 in revision 3, +1 in revision 2
      - +1
 
-``VETOES`` counts at the edge at which the fit ends, 1,280 cycles after the
-take, which is the edge at which a record is offered or a failed fit counts
-in ``FIT_REJECTS``. Like ``FIT_REJECTS`` it saturates at 65,535 and is
-cleared by the core reset. A fit that fails a line or the span check counts
-in ``FIT_REJECTS`` alone, however its charge lies. A line fails with too few
-hits or with ``D <= 0``, which includes a fit whose pass 2 keeps no hit,
-since ``n2 = 0`` gives ``D = 0`` for line 2. An entry removed at its take
-(``FIT_DROPS``) is not fitted and never counts. The fit keeps its length, so
-records, takes and counters keep the timing of the base revision.
+``VETOES`` counts 1,280 cycles after the take, at the edge at which the
+record is offered or a failed fit counts in ``FIT_REJECTS``. Like
+``FIT_REJECTS`` it saturates at 65,535 and is cleared by the core reset. A
+fit that fails a line or the span check counts in ``FIT_REJECTS`` alone,
+however its charge lies. A line fails with too few hits or with ``D <= 0``,
+which includes a fit whose pass 2 keeps no hit, since ``n2 = 0`` gives
+``D = 0`` for line 2. An entry removed at its take (``FIT_DROPS``) is not
+fitted and never counts. The fit keeps its length, so records, takes and
+counters keep the timing of the base revision.
 
 With ``RATIO = 0``, its reset value, the final revision gives the same
 records, answers, counters and port timing as the base revision. Only the
@@ -657,29 +669,46 @@ Track records and readback words pass through an 8-entry asynchronous FIFO
 into the output register that drives ``cand_``. When a readback word and a
 record are ready in the same cycle, the readback word is written first and
 the record in the next cycle. While the FIFO is full the fitter holds its
-record and starts no new fit.
+record and starts no new fit. A word written into the FIFO is loaded into the
+output register at the third ``link_clk`` edge after the write (the fourth
+when the write pointer meets a synchronizer's setup window), once the
+register is free.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock domain. With ``test_mode`` at 1 the
-synchronizers are bypassed, so the reset pins act directly and a shift never
-resets a flop. Each reset must be held low for at least 4 cycles of
-``core_clk`` and 4 cycles of ``link_clk`` (40 ns). Both clocks must run
-while a reset is asserted and afterwards.
+Each reset pin may be asserted at any time. A two-stage synchronizer in its
+own clock domain takes the reset into the domain at the second clock edge
+after the pin falls and releases it at the second edge after the pin rises
+(one edge later when the pin meets the first stage's setup window), so every
+register of the domain is cleared and released at a clock edge. Only
+``hit_ready`` and ``cand_valid`` fall with their pins, through a second pair
+of synchronizer flops that also release them at the second edge after the
+rise. With ``test_mode`` at 1 the synchronizers are bypassed, so the reset
+pins act directly and a shift never resets a flop. Each reset must be held
+low for at least 4 cycles of ``core_clk`` and 4 cycles of ``link_clk`` (40
+ns). Both clocks must run while a reset is asserted and afterwards.
 
 Core reset alone
   Every core register returns to its reset value, including the
   configuration registers and the status counters. The candidate queue is
   emptied and a fit in progress is abandoned. ``hit_ready`` falls with the
   reset and stays low until the core side has cleared all 512 words of every
-  bank through its write port, about 520 cycles after ``core_rst_n`` rises.
-  The first word offered then is accepted normally. The hit store is not
+  bank through its write port. The first word offered then is accepted
+  normally, at the 516th ``core_clk`` edge after ``core_rst_n`` rises at the
+  earliest, counting the first edge after the rise as the first (the 517th
+  when the rise meets the synchronizer's setup window). The hit store is not
   cleared: the fill count limits every window to hits written since the
-  reset. With both clocks running, ``hit_ready`` rises about 516 cycles after
-  ``core_rst_n`` rises. On the link side a word that already stands in the output register
-  stays there until it is taken, and the FIFO entries behind it are
+  reset.
+
+  On the link side a word that already stands in the output register stays
+  there until it is taken. The core side raises its clear request with the
+  pin and goes on writing the FIFO until it takes the reset. The link side
+  goes on loading FIFO words until the request reaches it through its
+  synchronizer, and loads none after the fourth ``link_clk`` edge after
+  ``core_rst_n`` falls. Words that the core side wrote whole up to the edge
+  at which it takes the reset can therefore still leave behind the output
+  register's word, unchanged and in order. The other FIFO entries are
   discarded.
 
 Link reset alone
@@ -690,18 +719,23 @@ Link reset alone
   From the edge at which the core side sees the reset until both sides have
   cleared the FIFO pointers, the FIFO shows full to the core side, so the
   fitter holds its record and a read answer waits (with ``hit_ready`` low
-  while it waits). After the link reset ends, the held record and answers
-  come out in order, followed by the rest.
+  while it waits). The link side acknowledges the clear request only once
+  its own reset is released, so the FIFO shows full for the whole link
+  reset and until the handshake ends. The core side writes again at most 8
+  ``link_clk`` cycles and 7 ``core_clk`` cycles after ``link_rst_n`` rises
+  (141 ns with ``core_clk`` at 115 MHz), and one cycle of the receiving clock
+  later for each synchronizer whose setup window the handshake meets. The
+  held record and answers then come out in order, followed by the rest.
 
 Both resets
   Both of the above. Every port is idle until the bank clear ends.
 
 No port accepts a transfer while the logic behind it is in reset:
-``hit_ready`` is low while the core side is in reset and ``cand_valid`` is
-low while the link side is in reset. The FIFO pointers are cleared only
-after both sides have seen the reset, by a request and an acknowledge
-through the synchronizers, and each side changes its half of the FIFO only
-at its own clock edge.
+``hit_ready`` is low from the fall of ``core_rst_n`` until the core side is
+out of reset, and ``cand_valid`` from the fall of ``link_rst_n`` until the
+link side is. The FIFO pointers are cleared only after both sides have seen
+the reset, by a request and an acknowledge through the synchronizers, and
+each side changes its half of the FIFO only at its own clock edge.
 
 Memories in test mode
 ---------------------
