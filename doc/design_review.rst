@@ -617,3 +617,97 @@ brought. No RTL was changed for the grade beyond its revision byte.
        ``make clock-slew-check`` fails any clock net over 0.2 ns.
      - Sign-off's slack group at the fast corner; the clock slew check of
        every level (run 023)
+
+Release 1.6 review
+------------------
+
+Release 1.6 mends two design faults of release 1.5 and lays every level out
+again for them. The changes were read against the interface specification,
+the locked bench and the crossing constraints before the layouts were
+started. Rows H1 and H2 are the faults, and the rows after them are the
+points that the mends themselves raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The final revision's segment scale divided by
+       ``15'(14'(u_max - u_min)) + 1``, whose 14-bit cast of a signed
+       difference is signed, so a span of 8,192 ticks or more gave the
+       divisor ``span + 1 + 16,384``: at a span of 8,192, ``K`` was 42
+       instead of 127, the kept hits crowded into segments 0 to 5, and a
+       clean track was vetoed (and lost with ``DROP`` set).
+     - critical
+     - The span is zero-extended before the 1 is added. No other change of
+       the veto widens a signed value.
+     - The ``veto_span`` case of the final revision, revision 3 and the
+       grade, seen to fail on release 1.5's RTL
+   * - H2
+     - The core reset cleared the core's registers between clock edges.
+       The output FIFO's words and write pointer have no reset and load at a
+       write edge from the answer buffer, the record registers and the
+       write side's state, which sit on different leaves of the reset tree.
+       A reset that reached the data before a write edge and the valid flag
+       after it stored half a word and stepped the pointer, and the link
+       side could see the step before the clear request and send the word.
+     - critical
+     - Each domain reset is taken at the second clock edge after the pin
+       falls, through a synchronizer without a clear, so every register of
+       the domain changes only at its clock's edges. ``hit_ready`` and
+       ``cand_valid`` keep a reset of their own that falls with the pin.
+     - ``make reset-skew-check``, seen to fail on release 1.5's RTL; the
+       locked bench's reset cases
+   * - H3
+     - The same fault on the link side: the read pointer, which has no
+       reset and crosses to the core, stepped on ``cand_valid``, which the
+       link reset clears between edges.
+     - serious
+     - The read side steps on a copy of ``cand_valid`` under the link
+       domain's reset, and ``cand_valid`` itself drives only its port.
+     - Reasoning; no zero-delay simulation can show it. The locked bench's
+       link reset cases pass
+   * - H4
+     - Taking the core's clear request into the domain reset would start
+       it two edges late while the release keeps its time, so a reset of
+       the minimum 40 ns could end before the read side has answered a
+       request that followed a handshake's release.
+     - serious
+     - The request, and the link side's reset flag, are set by the pair that
+       falls with the pin, so the request still leads the release by the
+       pin's length and a cycle.
+     - The locked bench's ``reset_phase`` and ``reset_both`` cases, which
+       reset in each cycle of a transfer between the clocks
+   * - H5
+     - In the two edges between the pin's fall and the domain's reset the
+       core can still take a word that the port no longer offers to accept.
+     - minor
+     - The domain reset clears every trace of it: its answer needs four
+       edges, the banks are cleared after the reset, and the fill count
+       starts again, so the word is outside every window.
+     - The locked bench's core reset cases, in which every word after the
+       reset is checked
+   * - H6
+     - A synchronizer without a clear holds its power-up state until the
+       second clock edge with the pin low, so the domain runs for two edges
+       from a random state at power-up.
+     - minor
+     - Both clocks must run while a reset is asserted, as before, and the
+       two edges leave nothing once the reset is taken. The RTL's two
+       stages start at 0 in simulation, which cells do not hold, so the
+       netlist checks start from unknown or random states.
+     - ``make reset-check`` on the placed netlist; sign-off's gate
+       simulation
+   * - H7
+     - The first stage samples the pin on its data pin, and an input with
+       no input delay leaves that endpoint without a launch clock, which the
+       placement stage's constraint check refuses.
+     - minor
+     - The reset pins take their clock's port budget, and the 8.0 ns bound
+       (7.0 ns in the grade) still replaces the clock's requirement.
+     - The placement stage's constraint check; sign-off's constrained group

@@ -575,12 +575,20 @@ The two clocks are asynchronous. The only crossings are the output FIFO's
 Gray pointers, its data words (read only once the synchronized write
 pointer covers them) and the reset handshake flags, each through a
 two-stage ``cmt_sync``, and every crossing is bounded to 8 ns with
-``set_max_delay`` and released from hold. Each reset is asserted
-asynchronously and released by a ``cmt_reset_sync`` in its own domain; in
-test mode the synchronizer is bypassed. The minimum reset length of 4
-cycles of each clock covers the two synchronizer stages with margin; the
-pointer clear after a reset is a request and acknowledge through the
-synchronizers and needs no more time from the reset pin.
+``set_max_delay`` and released from hold. Each reset pin is sampled by a
+``cmt_reset_sync`` in its own domain, whose two stages take the reset into
+the domain and release it at clock edges. No register of a domain is
+cleared between its clock's edges, so the FIFO's words and pointers, which
+have no reset and cross to the other domain, only ever load from registers
+that change at an edge. A second pair of flops in the same module, cleared
+by the pin and released at the same edge, resets only the port flops
+``hit_ready`` and ``cand_valid`` and the flag that starts the FIFO clear
+(the core side's request, the link side's reset flag), so these rise or
+fall with the pin. In test mode both pairs are bypassed. The minimum reset
+length of 4 cycles of each clock covers the two synchronizer stages with
+margin. The pointer clear after a reset is a request and acknowledge
+through the synchronizers, and since the request rises with the pin, it
+leads the domain's release by the pin's length and at least one cycle.
 
 Each synchronizer's output, after its test mux, reaches its registers
 through a buffer tree that the placement stage builds before the first
