@@ -389,10 +389,16 @@ proc nearest {names x y} {
 }
 
 # a net of the start's buffer tree, height levels above a sink's net and with room for one more load
+# A net that a latency pad of the clock tree stage drives is passed through to
+# the pad's input: a pad is a drive-2 buffer or a delay cell for one load, and
+# a new subtree hung on it slewed 0.52 ns.
 proc tree_net {net height limit} {
-  for {set level 0} {$level < $height || [llength [$net getITerms]] > $limit} {incr level} {
+  for {set level 0} {$level < $height || [llength [$net getITerms]] > $limit || [string match balance_clock_* [$net getName]]} {incr level} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] && ![string match balance_clock_* [$net getName]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
