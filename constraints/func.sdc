@@ -94,12 +94,12 @@ set_false_path -hold -from $link_to_core -to [get_clocks core_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n link_rst_n}]
 
-# The pins get their own clock's budget only so that the first stage of each
-# domain reset, which samples its pin, has a launch clock. The bound below
-# replaces the clock's requirement.
-set_input_delay {*}$core_outside -max 3.5 [get_ports core_rst_n]
+# The pins are timed from their own clock at 0 ns only so that the first
+# stage of each domain reset, which samples its pin, has a launch clock. The
+# bound below replaces the clock's requirement.
+set_input_delay {*}$core_outside -max 0.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$link_outside -max 3.5 [get_ports link_rst_n]
+set_input_delay {*}$link_outside -max 0.0 [get_ports link_rst_n]
 set_input_delay {*}$link_outside -min 0.0 [get_ports link_rst_n]
 
 # the reset pins are asynchronous and here reach only their synchronizers: the
