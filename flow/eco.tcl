@@ -426,6 +426,17 @@ proc hang {group_name members names pin kind} {
   # queue entry, a second sg13g2_buf_16 beside it 0.24 ns.
   set master $::root_buffer
   set driver [$net getFirstOutput]
+  # The parts of one source that reach the same gate share its root: four
+  # roots on a queue entry's gate slewed 0.235 ns.
+  if {[dict exists $::gate_roots [$net getName]]} {
+    set hung [$block findNet [dict get $::gate_roots [$net getName]]]
+    touch $hung
+    foreach member $members {
+      [[$block findInst [lindex $member 0]] findITerm $pin] connect $hung
+    }
+    puts "$kind $group_name: [llength $members] registers hung $level levels above [$peer getName], on the root of [$net getName]"
+    return [$hung getName]
+  }
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
     set gate [$driver getInst]
     lassign [$gate getLocation] x y
@@ -449,6 +460,9 @@ proc hang {group_name members names pin kind} {
   touch $hung
   foreach member $members {
     [[$block findInst [lindex $member 0]] findITerm $pin] connect $hung
+  }
+  if {[info exists gate]} {
+    dict set ::gate_roots [$net getName] [$hung getName]
   }
   puts "$kind $group_name: [llength $members] registers hung $level levels above [$peer getName]"
   return [$hung getName]
@@ -572,6 +586,7 @@ proc reset_tree {group_name members names span} {
 # registers of a source ran its top nets over 1.5 mm, across the hit store,
 # and slewed 0.3 ns.
 set clock_nets {}
+set ::gate_roots [dict create]
 set span [expr {round($eco_clock_cluster_span * $dbu)}]
 dict for {group_name members} $::eco_peers {
   lassign [dict get $::eco_peer_groups $group_name] pin names
@@ -584,7 +599,10 @@ dict for {group_name members} $::eco_peers {
   }]
   set part 0
   foreach cluster [bisect $items $span] {
-    lappend clock_nets [hang ${group_name}_$part $cluster $names $pin clock]
+    set hung [hang ${group_name}_$part $cluster $names $pin clock]
+    if {$hung ni $clock_nets} {
+      lappend clock_nets $hung
+    }
     incr part
   }
 }
