@@ -105,15 +105,27 @@ proc has_reset {flop} {
   return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# a flop whose data pin a macro drives, such as the hit store's read word
+proc from_macro {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
+}
+
 # No chain may end on a synchronizer's first stage, which would put an
 # unsynchronized flop on a scan output, nor on a flop without a reset, whose
-# scan output would stay unknown after the reset (an output FIFO word did):
-# the last other flop moves to the end.
+# scan output would stay unknown after the reset (an output FIFO word did),
+# nor on a flop that loads a macro's output in every cycle, which reads
+# unknown from a memory not yet written (the hit store's read word did): the
+# last other flop moves to the end.
 set ordered_chains {}
 foreach members $chains {
   set position [expr {[llength $members] - 1}]
   while {$position >= 0 && ([regexp $sync_first_stage [[lindex $members $position] getName]] ||
-                            ![has_reset [lindex $members $position]])} {
+                            ![has_reset [lindex $members $position]] || [from_macro [lindex $members $position]])} {
     incr position -1
   }
   if {$position < 0} {
