@@ -181,6 +181,63 @@ while {[set moved [region_buffers]] > 0} {
 detailed_placement
 estimate_parasitics -placement
 
+# A clock net over the slew target with loads beyond a repeater's reach gets
+# its chain of repeaters here, where the balancing below sees them. Added by
+# the fix stage instead, one before the 130 MHz grade's lane 3 gate made the
+# lane's registers 0.25 ns late at sign-off.
+set reach [expr {round($clock_repeater_reach * $dbu)}]
+set reach_repeaters 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set worst 0
+  set far {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {$worst <= $clock_slew || ![llength $far]} {
+    continue
+  }
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set stages [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($reach)))}]
+    set load $iterm
+    for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+      set share [expr {double($stage) / $stages}]
+      set created [insert_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -buffer_cell $clock_repeater \
+        -location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]] \
+        -buffer_name reach_repeater_$reach_repeaters -net_name reach_repeater_net_$reach_repeaters]
+      set buffer [$block findInst [get_full_name $created]]
+      if {$buffer eq "NULL"} {
+        error "clock reach: no repeater toward [[$load getInst] getName]"
+      }
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      incr reach_repeaters
+      set load [$buffer findITerm A]
+    }
+  }
+  puts [format "clock reach: %s slews %.3f ns, repeaters toward %d loads" [$net getName] $worst [llength $far]]
+}
+puts "clock reach: $reach_repeaters repeaters"
+if {$reach_repeaters > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The clock gates moved to their registers after the scan-enable tree was
