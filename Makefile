@@ -362,7 +362,7 @@ METAL_START_DB := build/veto/fix/$(TOP).odb
 $(STAMPS)/metal.sha256: $(METAL_START_DB) flow/metal_eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS))
 
-$(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
+$(STAMPS)/cts.sha256: $(PLACE_DB) flow/cts.tcl flow/clock_balance.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(call stamp,$(BACKEND_FLAGS) $(CTS_TOOL_ARGS))
 
 $(STAMPS)/route.sha256: $(CTS_DB) flow/route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE

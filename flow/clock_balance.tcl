@@ -35,6 +35,7 @@ proc clock_tree_view {} {
   set ::balance_parent [dict create]
   set ::balance_arrival [dict create]
   set ::balance_leaf_of [dict create]
+  set ::balance_clock_pin [dict create]
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set inst_name [get_full_name [get_property $pin instance]]
     set inst [$block findInst $inst_name]
@@ -43,6 +44,7 @@ proc clock_tree_view {} {
     }
     set arrival [get_property $pin arrival_max_rise]
     dict set ::balance_arrival $inst_name $arrival
+    dict set ::balance_clock_pin $inst_name [get_full_name $pin]
     set node [clock_driver [$inst findITerm [get_property [get_property $pin liberty_port] name]]]
     dict set ::balance_leaf_of $inst_name $node
     while {$node ne ""} {
@@ -125,10 +127,48 @@ proc speed_up_late {limit floor} {
   return $upsized
 }
 
+# a chain of delay cells and buffers in front of the given load pins, worth
+# the amount by the cells' nominal delays; the cells join the group, if any
+proc insert_pads {pins location group amount} {
+  set block [ord::get_db_block]
+  set cells 0
+  while {$amount > 0.0} {
+    set master ""
+    foreach {candidate delay} $::clock_balance_cells {
+      if {$delay <= $amount + $::clock_balance_aim} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} {
+      break
+    }
+    set name balance_clock_$::balance_count
+    set created [insert_buffer -load_pins $pins -buffer_cell $master -location $location \
+      -buffer_name ${name}_buffer -net_name $name]
+    set buffer [$block findInst [get_full_name $created]]
+    if {$buffer eq "NULL"} {
+      error "clock balance: no pad at $name"
+    }
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    incr ::balance_count
+    incr cells
+    set amount [expr {$amount - $delay}]
+  }
+  return $cells
+}
+
 # Pads at the input of each node whose latest register arrives a window or
 # more ahead of the target, the highest such node on each path. Each node's
 # pad is a chain of delay cells and buffers that brings its latest register
 # to the aim, by the cells' nominal delays; the next round corrects it.
+# A node whose own output net also feeds later subtrees keeps the registers
+# on that net early, since a pad at its input would delay the subtrees too,
+# so those registers get a pad chain of their own (the grade's hit store read
+# word sat 0.2 ns early beside the repeaters toward its far bits).
 proc pad_early {target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -142,7 +182,12 @@ proc pad_early {target} {
       dict lappend children $parent $node
     }
   }
+  set direct [dict create]
+  dict for {register arrival} $::balance_arrival {
+    dict lappend direct [[dict get $::balance_leaf_of $register] getName] $register
+  }
   set padded {}
+  set shared {}
   set stack $roots
   while {[llength $stack]} {
     set node [lindex $stack end]
@@ -155,43 +200,40 @@ proc pad_early {target} {
     }
     if {[dict exists $children $node]} {
       lappend stack {*}[dict get $children $node]
+      if {[dict exists $direct $node]} {
+        set registers [dict get $direct $node]
+        set direct_latest [tcl::mathfunc::max {*}[lmap register $registers {dict get $::balance_arrival $register}]]
+        if {$target - $direct_latest >= $::clock_balance_window} {
+          lappend shared [list $inst $registers [expr {$target - $::clock_balance_aim - $direct_latest}]]
+        }
+      }
     }
   }
   set cells 0
   foreach item $padded {
     lassign $item inst amount
     set input [clock_input $inst]
-    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    set pins [get_pins [$inst getName]/[[$input getMTerm] getName]]
     lassign [$inst getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    while {$amount > 0.0} {
-      set master ""
-      foreach {candidate delay} $::clock_balance_cells {
-        if {$delay <= $amount + $::clock_balance_aim} {
-          set master $candidate
-          break
-        }
-      }
-      if {$master eq ""} {
-        break
-      }
-      set name balance_clock_$::balance_count
-      set created [insert_buffer -load_pins $pin -buffer_cell $master -location $location \
-        -buffer_name ${name}_buffer -net_name $name]
-      set buffer [$block findInst [get_full_name $created]]
-      if {$buffer eq "NULL"} {
-        error "clock balance: no pad at [$inst getName]"
-      }
-      [[$buffer findITerm X] getNet] setSigType CLOCK
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] addInst $buffer
-      }
-      incr ::balance_count
-      incr cells
-      set amount [expr {$amount - $delay}]
-    }
+    incr cells [insert_pads $pins $location [$inst getGroup] $amount]
   }
-  return [list [llength $padded] $cells]
+  foreach item $shared {
+    lassign $item inst registers amount
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+      set flop [$block findInst $register]
+      lappend pins [get_pins [dict get $::balance_clock_pin $register]]
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $registers] / $dbu}] [expr {double($sum_y) / [llength $registers] / $dbu}]]
+    incr cells [insert_pads $pins $location [$inst getGroup] $amount]
+  }
+  return [list [expr {[llength $padded] + [llength $shared]}] $cells]
 }
 
 set ::balance_count 0
