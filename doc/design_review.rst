@@ -711,3 +711,30 @@ points that the mends themselves raised.
      - The reset pins take their clock's port budget, and the 8.0 ns bound
        (7.0 ns in the grade) still replaces the clock's requirement.
      - The placement stage's constraint check; sign-off's constrained group
+   * - H8
+     - The final revision's ECO hangs each part of its new registers a few
+       levels above a peer; since the balancing of release 1.5 that level
+       can be a pad's net, a drive-2 buffer for one load (0.518 ns of slew),
+       and several parts that reach one clock gate each hung a root on the
+       gate (0.235 ns).
+     - serious
+     - The climb passes through pads, and the parts that reach a gate share
+       one root beside it.
+     - ``make veto-clock-slew-check`` (run 026)
+   * - H9
+     - A chain can end on a flop that loads a macro's output in every
+       cycle, which reads unknown until the memory is written, so a scan
+       output is unknown after the reset.
+     - minor
+     - No chain ends on a flop whose data pin a macro drives.
+     - ``make reset-check`` on the grade's placed netlist (run 026)
+   * - H10
+     - A clock repeater that the fix stage adds after the balancing delays
+       a whole gated branch (0.25 ns for lane 3 of the grade), and registers
+       on a net that also feeds a later subtree cannot be padded at the
+       net's driver (0.2 ns early), so the grade's skew was 0.456 ns and then
+       0.426 ns against its goal of 0.40 ns.
+     - serious
+     - The clock tree stage lays those repeaters before the balancing, and
+       the balancing pads such registers in a group of their own.
+     - Sign-off's ``clock_skew_ns`` goal (runs 026 and 027)

@@ -381,7 +381,7 @@ driven by a tie cell of its own, ``u_ingress.u_revision.g_bit[N].g_high.u_tie``
 (``sg13g2_tielo``) for a 0, kept dont_touch through synthesis, the ECO and
 the fix stage. Revision 2 has a tiehi on bit 1 and tielos on bits 0 and 2 to
 7. Revision 3 was made this way: bit 0's load takes the output of
-``spare_60_tie_high`` (``spare_64_tie_high`` in release 1.4), and the tielo keeps its own net, now without loads or
+``spare_35_tie_high``, and the tielo keeps its own net, now without loads or
 wires. A cell whose pins are all left open reads as removed in a netlist
 comparison. A change of the metal layers alone sets bit N to the other level: cut the
 bit's net at its tie cell's output and join it, in Metal1 to Metal5, to the
@@ -419,12 +419,10 @@ timing, pins, views and hand-off files keep the final revision's form.
 
 The change uses three spare cells of the fitter region: the
 ``sg13g2_mux2_1`` of group 72 (``spare_72_7_sg13g2_mux2_1``), whose high
-input takes its own group's tie-high, and the tie-high of group 60 for
-revision bit 0 (groups 65 and 64 in release 1.4, before the final
-revision's ECO placed its cells anew on the rebuilt base tree). All other
-spare cells stay unused: the 60 groups in the fitter region keep every gate
-and flop except that mux, and the tie-highs of groups 60 and 72 now drive
-two loads each, so they can take six more.
+input takes its own group's tie-high, and the tie-high of group 35 for
+revision bit 0. All other spare cells stay unused: the 60 groups in the
+fitter region keep every gate and flop except that mux, and the tie-highs of
+groups 35 and 72 now drive two loads each, so they can take six more.
 
 130 MHz grade
 -------------

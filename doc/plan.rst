@@ -674,14 +674,21 @@ so in release 1.4 the registers' clock arrivals spread over 0.93 ns at the
 slow corner after the clock tree stage (sign-off's clock skew 1.03 ns in the
 base revision). The clock tree stage therefore balances the register tree
 itself once the inner buffers, the gates' root buffers and the region's
-buffers are final (``flow/clock_balance.tcl``). It first gives the drivers
+buffers are final (``flow/clock_balance.tcl``). Before it, each clock net
+over the 0.2 ns slew target with loads beyond 350 um gets its chain of
+``sg13g2_buf_8`` repeaters, so that the balancing sees them: added by the
+fix stage instead, a repeater before a distant lane gate made the lane's
+registers late after the balancing. The balancing first gives the drivers
 above the latest 1% of the registers one step more drive, from the leaf
 upward while every register under the driver arrives after the median.
 Then it pads early subtrees: a node whose latest register arrives 0.15 ns
 or more ahead of the latest register of all gets a chain of delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) and ``sg13g2_buf_2`` at its input,
 as high in the tree as its latest register allows, aiming 0.05 ns short of
-the target, and the next round corrects the estimate. About 400 pad cells
+the target, and the next round corrects the estimate. Registers on the same
+net as a later subtree cannot be padded at the net's driver without
+delaying the subtree, so an early group of them gets a pad chain of its own
+in front of it. About 400 pad cells
 bring the base revision's registers to within 0.25 ns of each other at the
 slow corner. The macro branches are built after the balancing, against the
 balanced registers' mean arrival, so their lead for input hold stays as

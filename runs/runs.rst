@@ -469,6 +469,66 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 0
      - 56,731
      - 1,084,334
+   * - 025 veto span case and reset skew bench, release 1.5's RTL and the mended RTL
+     - 90d5e29
+     - RTL simulation: both tests fail on release 1.5's RTL and pass on the mended one
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 026 base revision, every group but DRC, ``--record`` (working build)
+     - 538356e
+     - sign-off without DRC: every group passes
+     - +1.570 / met
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 52,378
+     - not read
+   * - 026 final revision (ECO), every group but DRC, ``--record`` (working build)
+     - 538356e
+     - sign-off without DRC: every group passes
+     - +1.413 / met
+     - 0
+     - +0.025
+     - 0
+     - not run
+     - 59,720
+     - not read
+   * - 026 revision 3 (metal-only ECO), every group but DRC, ``--record`` (working build)
+     - 538356e
+     - sign-off without DRC: every group passes
+     - +1.413 / met
+     - 0
+     - +0.025
+     - 0
+     - not run
+     - 59,720
+     - not read
+   * - 026 130 MHz grade, every group but DRC, ``--record`` (working build)
+     - 538356e
+     - sign-off without DRC: fails the clock skew goal (0.456 ns against 0.40 ns)
+     - +0.867 / met
+     - 0
+     - +0.071
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 026 130 MHz grade, clocks and slack groups (working build)
+     - 9bbe59e
+     - clock skew 0.211 ns; slack passes
+     - +0.874 / met
+     - not read
+     - +0.081
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
@@ -476,6 +536,7 @@ Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``009_release.rst``, ``010_final_revision_eco.rst``, ``011_release.rst``, ``012_release.rst``, ``013_release.rst``,
 ``014_release.rst``, ``015_power_breakdown.rst``, ``016_flow_reset_clock.rst``,
 ``017_clock_gates.rst``, ``018_signoff.rst``, ``019_release.rst``, ``020_f130_timing_plan.rst``,
-``021_clock_balance.rst``, ``022_liberty_margin.rst``, ``023_signoff.rst``, ``024_release.rst``; ``correlation/`` holds the flow
+``021_clock_balance.rst``, ``022_liberty_margin.rst``, ``023_signoff.rst``, ``024_release.rst``,
+``025_design_faults.rst``, ``026_layouts.rst``, ``027_release.rst``; ``correlation/`` holds the flow
 against sign-off tables that ``make correlation`` writes. ``signoff.csv`` is written by the sign-off command's
 ``--record``.
