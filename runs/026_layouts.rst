@@ -124,4 +124,4 @@ the reset, and mutant 91).
 The release 1.5 layouts used for the pin and macro comparison were built
 from a clean clone of ``f2c6d90`` on this machine. The grade's picture is
 ``images/run026_f130_region.png`` and the base revision's
-``images/run026_base_region.png``, both of the layouts at ``538356e``.
+``images/run026_base_region.png``, both of the placements at ``9bbe59e``.
