@@ -98,9 +98,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other, and every crossing between
 them is inside the block. The mean clock arrival at the registers in
-sign-off's clock check of release 1.5 (run 023, the layouts of run 024) is
-given below; the final revision and revision 3 are within 0.05 ns of the
-base revision. The timing models carry it as the block's insertion delay,
+sign-off's clock check of release 1.6 (run 027) is given below; the final
+revision and revision 3 are within 0.06 ns of the base revision. The timing models carry it as the block's insertion delay,
 and the chip's clock tree must allow for it.
 
 .. list-table::
@@ -113,24 +112,24 @@ and the chip's clock tree must allow for it.
      - fast_1p32V_m40C
    * - ``core_clk``
      - base revision
-     - 2.247 ns
-     - 1.431 ns
-     - 0.964 ns
+     - 2.215 ns
+     - 1.425 ns
+     - 0.969 ns
    * - ``core_clk``
      - 130 MHz grade
-     - 2.001 ns
-     - 1.276 ns
-     - 0.861 ns
+     - 2.258 ns
+     - 1.438 ns
+     - 0.967 ns
    * - ``link_clk``
      - base revision
-     - 1.113 ns
-     - 0.706 ns
-     - 0.483 ns
+     - 1.049 ns
+     - 0.661 ns
+     - 0.447 ns
    * - ``link_clk``
      - 130 MHz grade
-     - 1.014 ns
-     - 0.633 ns
-     - 0.425 ns
+     - 1.183 ns
+     - 0.741 ns
+     - 0.501 ns
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
 time. Each is taken and released through a two-stage synchronizer in its
@@ -238,9 +237,9 @@ Both clocks must run during a shift, and both reset pins must be held high.
 The lengths below are those of the base revision's routed netlist, as the
 scan shift check traced them; each core chain includes the base revision's
 spare flops near it (see Spare cells). The final revision's ECO puts its 718
-new flops in front of a register of each core chain: 1,355 flops on chains 0
-to 3, 1,354 on chains 4 to 6 and 89 on chain 7 (run 013). Revision 3 changes
-no chain.
+new flops in front of a register of each core chain: 1,356 flops on chain 3,
+1,355 on the other core chains and 92 on chain 7 (run 027). Revision 3
+changes no chain, and the 130 MHz grade's chains hold its 9,578 flops.
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +247,15 @@ no chain.
    * - Chains
      - Clock
      - Flops on each chain
-   * - 0 to 6
+   * - 0 to 2
      - ``core_clk``
      - 1,252
+   * - 3 to 6
+     - ``core_clk``
+     - 1,253
    * - 7
      - ``link_clk``
-     - 89
+     - 92
 
 Memories
 --------
@@ -276,10 +278,10 @@ stop at its horizontal inner edge.
 
 The static IR drop limit is 3% of 1.2 V (36 mV) on each rail, shared
 between the block and the chip. In the sign-off of the base revision of
-release 1.5 (runs 023 and 024, the same figures) the block's own drop, with
-ideal supplies at its TopMetal1 pins and 67.8 mW on the workload run, is
-given below together with the share left to the chip's grid and package.
-Release 1.4 drew 67.1 mW and dropped 1.10 mV (run 019).
+release 1.6 (run 027) the block's own drop, with ideal supplies at its
+TopMetal1 pins and 66.8 mW on the workload run, is given below together with
+the share left to the chip's grid and package. The final revision drops at
+most 1.71 mV (0.143%) on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +290,14 @@ Release 1.4 drew 67.1 mW and dropped 1.10 mV (run 019).
      - Block's own drop
      - Left to the chip
    * - ``VDD``
-     - 1.09 mV (0.091%)
-     - 34.91 mV (2.909%)
+     - 1.01 mV (0.085%)
+     - 34.99 mV (2.915%)
    * - ``VSS``
-     - 1.10 mV (0.092%)
-     - 34.90 mV (2.908%)
+     - 1.50 mV (0.125%)
+     - 34.50 mV (2.875%)
 
-The block's power from sign-off's power group on the typical corner (release
-1.5: run 024 for the workload, run 023 for idle; release 1.4: run 019):
+The block's power from sign-off's power group on the typical corner
+(workload: run 027; idle: run 023, on release 1.5's layouts, not run again):
 
 .. list-table::
    :header-rows: 1
@@ -303,18 +305,12 @@ The block's power from sign-off's power group on the typical corner (release
    * - Run
      - Base revision
      - Final revision
-   * - Workload, release 1.5
-     - 67.8 mW
-     - 70.8 mW
-   * - Workload, release 1.4
-     - 67.1 mW
-     - 70.1 mW
+   * - Workload
+     - 66.8 mW
+     - 69.8 mW
    * - Idle (both clocks running, configured, no hit), release 1.5
      - 11.0 mW
      - 11.6 mW
-   * - Idle, release 1.4
-     - 10.6 mW
-     - 11.3 mW
 
 The plan's worst-case estimate is about 131 mW, with every bank reading and
 writing in each cycle and every register clocked, so the chip should size its
@@ -460,7 +456,7 @@ from the pin to their synchronizers. The chip's hit finder must deliver
 its period against 40% at 115 MHz.
 
 The grade's mean clock arrivals are in the table of section Clocks and
-resets, and its registers lie within 0.23 ns of each other at the slow
+resets, and its registers lie within 0.22 ns of each other at the slow
 corner.
 
 .. list-table::
@@ -470,17 +466,17 @@ corner.
      - 130 MHz grade
      - Final revision, 115 MHz
    * - Workload
-     - 77.4 mW
-     - 70.8 mW
-   * - Idle (both clocks running, configured, no hit)
+     - 77.5 mW
+     - 69.8 mW
+   * - Idle (both clocks running, configured, no hit), release 1.5
      - 11.68 mW
      - 11.61 mW
    * - Energy per accepted hit on the workload run
      - 3.30 nJ
-     - 3.41 nJ
+     - 3.36 nJ
 
-The grade's own static IR drop is 1.06 mV on ``VDD`` and 1.09 mV on ``VSS``
-(0.091%), which leaves 34.9 mV of the 36 mV limit to the chip. The chip's
+The grade's own static IR drop is 1.11 mV on ``VDD`` (0.092%) and 1.20 mV on
+``VSS`` (0.100%), which leaves 34.8 mV of the 36 mV limit to the chip. The chip's
 grid should be sized for the plan's worst case scaled to 130 MHz, about
 148 mW.
 

@@ -529,6 +529,46 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - not run
      - not read
      - not read
+   * - 027 base revision, clean checkout, ``--record``
+     - 9bbe59e
+     - sign-off: SIGNOFF PASS with the extra DRC rules
+     - +0.984 / met
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 53,369
+     - 1,007,382
+   * - 027 final revision (ECO), clean checkout, ``--record``
+     - 9bbe59e
+     - sign-off: SIGNOFF PASS with the extra DRC rules
+     - +0.888 / met
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 60,597
+     - 1,120,055
+   * - 027 revision 3 (metal-only ECO), clean checkout, ``--record``
+     - 9bbe59e
+     - sign-off without DRC in the working build: every group passes; the clean clone's DRC not finished
+     - +0.888 / met
+     - 0
+     - +0.011
+     - 0
+     - not finished
+     - 60,597
+     - 1,120,055
+   * - 027 130 MHz grade, clean checkout, ``--record``
+     - 9bbe59e
+     - sign-off: SIGNOFF PASS with the extra DRC rules
+     - +0.874 / met
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 57,209
+     - 1,088,342
 
 Records: ``001_first_synthesis.rst``, ``002_random_start.rst``,
 ``003_first_placement.rst``, ``004_own_checks.rst``, ``005_clock_tree_and_route.rst``,
