@@ -24,12 +24,15 @@ Verdicts
   SIGNOFF PASS alewife_cmt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS alewife_cmt_veto: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS alewife_cmt_f130: 30 passed; not applicable: rebuilt, levels, faults, record
-  alewife_cmt_r3: killed; run again alone, not finished at this record (working build, same DEF: 29 passed; not run: drc, record)
+  SIGNOFF PASS alewife_cmt_r3: 30 passed; not applicable: rebuilt, levels, faults, record (run again alone; DRC 3327 s)
 
   base  goals  power_mw 66.797 (at most 75.2); clock_skew_ns 0.21011 (at most 0.4)
   f130  goals  power_mw 77.539 (at most 83.2); clock_skew_ns 0.21051 (at most 0.4)
   veto  goals  power_mw 69.829 (at most 79.1); cells_moved 0 (at most 0)
   drc   3279 s (base), 3589 s (final revision, grade), main and extra rules, 0 markers
+
+CI (``HOME= bash .ci/run`` on a clean clone of ``4abd239``, the release's
+code with run 026's records): 14 passed, 0 failed.
 
 The ``record`` group is not applicable in these runs because ``--record``
 wrote ``runs/signoff.csv`` instead of comparing with it.

@@ -551,12 +551,12 @@ corner in ns; hold is at the fast corner. Area is the standard-cell area.
      - 1,120,055
    * - 027 revision 3 (metal-only ECO), clean checkout, ``--record``
      - 9bbe59e
-     - sign-off without DRC in the working build: every group passes; the clean clone's DRC not finished
+     - sign-off: SIGNOFF PASS with the extra DRC rules (run again alone)
      - +0.888 / met
      - 0
      - +0.011
      - 0
-     - not finished
+     - 0
      - 60,597
      - 1,120,055
    * - 027 130 MHz grade, clean checkout, ``--record``

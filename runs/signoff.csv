@@ -28,19 +28,19 @@ alewife_cmt_f130,synth_cells,44525
 alewife_cmt_f130,timed_endpoints,56558
 alewife_cmt_f130,wire_length_um,3.50479e+06
 alewife_cmt_r3,bench_cycles_per_word,4
-alewife_cmt_r3,cell_area_um2,1.12184e+06
+alewife_cmt_r3,cell_area_um2,1.12005e+06
 alewife_cmt_r3,core_area_um2,4.76314e+06
 alewife_cmt_r3,die_area_um2,4.85708e+06
-alewife_cmt_r3,excepted_endpoints,18196
+alewife_cmt_r3,excepted_endpoints,18212
 alewife_cmt_r3,exceptions,20
-alewife_cmt_r3,hold_slack_ns,0.041654
+alewife_cmt_r3,hold_slack_ns,0.010527
 alewife_cmt_r3,max_delays_ns,8
 alewife_cmt_r3,period_ns,8.695
-alewife_cmt_r3,power_mw,70.795
-alewife_cmt_r3,setup_slack_ns,1.30902
-alewife_cmt_r3,synth_cells,44684
-alewife_cmt_r3,timed_endpoints,56526
-alewife_cmt_r3,wire_length_um,3.77944e+06
+alewife_cmt_r3,power_mw,69.8281
+alewife_cmt_r3,setup_slack_ns,0.887559
+alewife_cmt_r3,synth_cells,44492
+alewife_cmt_r3,timed_endpoints,56558
+alewife_cmt_r3,wire_length_um,3.81468e+06
 alewife_cmt_veto,bench_cycles_per_word,4
 alewife_cmt_veto,cell_area_um2,1.12005e+06
 alewife_cmt_veto,core_area_um2,4.76314e+06

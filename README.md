@@ -73,9 +73,9 @@ report names it (figure `setup_slack_func_slow_1p08V_125C_ns` and so on).
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified; routing clean | as specified; routing clean | as specified; routing clean | as specified; routing clean | run 027 |
 | Static IR drop | 3% per rail | 0.125% (1.50 mV) (0.092%) | 0.143% (1.71 mV) (0.092%) | 0.143% (1.71 mV) (0.092%) | 0.100% (1.20 mV) (0.091%) | run 027 |
 | Liberty margin | cross-check with the kit's 0.1.4 cell views, not a sign-off | func setup +0.541 ns slow, hold +0.041 ns fast | +0.407 ns, -0.016 ns | as the final revision's layout, not run | +0.659 ns, +0.055 ns | `make liberty-check`, run 027's layouts in the working build |
-| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | DRC not finished; LVS clean; 0 | 0 markers, main and extra rules; clean; 0 | run 027 |
+| DRC, LVS, antenna | clean | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | 0 markers, main and extra rules; clean; 0 | run 027 |
 | Function | bench, coverage, mutants, gate simulation, equivalence | all pass; coverage 99.2% of lines, 96.5% of branches; mutants 28 of 30, 19 of 20 | all pass; coverage 99.3% of lines, 97.0% of branches; mutants 28 of 30, 19 of 20 | as the final revision | as the final revision | run 027 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the extra DRC rules | SIGNOFF PASS, with the extra DRC rules | every group but DRC passes in the working build on the same DEF; the clean clone's sign-off, killed once for lack of memory, had not finished its DRC when this was written | SIGNOFF PASS, with the extra DRC rules | run 027 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with the extra DRC rules | SIGNOFF PASS, with the extra DRC rules | SIGNOFF PASS, with the extra DRC rules (run again alone after the kernel killed it) | SIGNOFF PASS, with the extra DRC rules | run 027 |
 | ECO | the start's placement kept outside the change | | 12,609 cells added, 5,381 removed, 0 moved, 0 resized; 22,075 nets rerouted (12,690, 5,398, 0, 0; 21,966) | 0 cells added, removed, moved or resized (goals 0); base layers unchanged; 8 nets rerouted (7) | a layout of its own; outline, pins, pin order and ports 0 changes | run 027 (frozen check) |
 
 ## Layout of the repository
