@@ -204,20 +204,23 @@ A fit reads a window of ``N = min(256, F)`` hits three times at one hit per
 cycle: sums for the first line, residuals and trimmed sums for the refit,
 and residuals about the refit. The three passes take about 800 cycles, and
 five divisions (two per line and the mean residual) at one quotient bit per
-cycle most of the rest. The fit is padded to exactly 1,280 cycles, so its
-length never depends on the data.
+cycle most of the rest. The record is offered exactly 1,280 cycles after
+the take, and a fit that sends no record ends at that cycle, so neither
+depends on the data. A fit that sends a record ends at the record's write
+into the output FIFO, one edge after the offer at the earliest (interface
+specification, section Fit).
 
-At one hit every 4 cycles, at most 321 hits arrive during a fit. A window
-of N hits ending at the ring address ``E`` stays intact while fewer than
-``1024 - N`` hits have been written since its marker, so a fit is started
-only if ``age + 321 <= 1024 - N``. For N = 256 the limit is an age of 447
-hits. At full input rate the first fit of a batch starts a few hits after
-the marker and the second about 1,294 cycles (about 324 hits) later; the
-third would start at an age near 645 and is dropped with the rest of the
-batch. Two fits per marker at full rate is the figure that the workload
-run and the burst run check. At lower rates more of a batch is fitted. An
-entry that waits behind a full output FIFO keeps counting its age, so it is
-dropped after any stall that overwrote its window, however long.
+At one hit every 4 cycles, at most 321 hits arrive in the 1,280 cycles from a
+take to its record's offer. A window of N hits ending at the ring address
+``E`` stays intact while fewer than ``1024 - N`` hits have been written since
+its marker, so a fit is started only if ``age + 321 <= 1024 - N``. For N = 256
+the limit is an age of 447 hits. At full input rate the first fit of a batch
+starts a few hits after the marker and the second about 1,294 cycles (about
+324 hits) later; the third would start at an age near 645 and is dropped with
+the rest of the batch. Two fits per marker at full rate is the figure that the
+workload run and the burst run check. At lower rates more of a batch is
+fitted. An entry that waits behind a full output FIFO keeps counting its age,
+so it is dropped after any stall that overwrote its window, however long.
 
 Final revision
 --------------
@@ -276,8 +279,9 @@ Changes by unit
        above 0. Only a fit that passed both lines reaches the end of the
        residual division, which decides the record (span check, and no
        ``DROP`` with the spread exceeded) and the veto count (span check and
-       spread exceeded). ``VETOES`` counts at the fit's end beside
-       ``FIT_REJECTS``, and a fit that fails a line or the span check never
+       spread exceeded). ``VETOES`` counts 1,280 cycles after the take, at
+       the edge at which the record is offered or a failed fit counts in
+       ``FIT_REJECTS``. A fit that fails a line or the span check never
        counts in it
 
 Fit schedule with the veto
@@ -286,8 +290,9 @@ Fit schedule with the veto
 A pass takes 272 cycles: 6 of read lead, 258 slots (129 store words of two
 hits) and 8 of pipeline and hand-over. A product on the shared multiplier
 takes its steps plus 2 cycles and a division its quotient bits plus 3. None
-of these depends on the data, so every fit that reaches its record reaches
-it on the same cycle, and a fit that ends earlier waits longer. The figures
+of these depends on the data, so every fit that reaches its record offers
+it on the same cycle, 1,280 cycles after the take, and a fit that fails a
+line waits longer before it ends at that cycle. The figures
 below are ``core_clk`` cycles from the take, as the bench measured them on
 both revisions.
 
@@ -352,21 +357,21 @@ both revisions.
 
 A line is 111 cycles: ``n x Suu`` 7, ``Su^2`` 13, ``n x Suw`` 7, ``Su x Sw``
 11, the slope division 26, ``m x Su`` 13 and the intercept division 34. The
-veto adds 49 cycles and leaves a margin of 180 cycles (14% of the fit). The
-fit still lasts 1,280 cycles from take to record offer, so the start rule
-``age + 321 <= 1024 - N``, the two fits per marker at full input rate and
+veto adds 49 cycles and leaves a margin of 180 cycles (14% of the 1,280
+cycles). The record is still offered 1,280 cycles after the take, so the start
+rule ``age + 321 <= 1024 - N``, the two fits per marker at full input rate and
 the workload's 4.0 cycles per word are unchanged.
 
-The charge was always in the store word, so the veto adds no store read.
-Pass 3 and its reads do move 24 cycles later, to 790 to 1,062 from the take
-(766 to 1,038 in the base revision), and they still end 218 cycles before the
-fit does, inside the time that the start rule covers. The move cannot reach
+The charge was always in the store word, so the veto adds no store read. Pass
+3 and its reads do move 24 cycles later, to 790 to 1,062 from the take (766 to
+1,038 in the base revision), and they still end 218 cycles before the record
+is offered, inside the time that the start rule covers. The move cannot reach
 ``hit_ready``. A hit is written at edge 2 after its acceptance and its write
-always wins the store's single port, so a fitter read only waits for the
-next free cycle, and ``hit_ready`` is driven by the ingress alone (the
-4-cycle slot, the bank clear and waiting answers). The reader's lead of 6
-cycles covers the cycles lost to writes at any input rate, so every pass
-keeps its 272 cycles.
+always wins the store's single port, so a fitter read only waits for the next
+free cycle, and ``hit_ready`` is driven by the ingress alone (the 4-cycle
+slot, the bank clear and waiting answers). The reader's lead of 6 cycles
+covers the cycles lost to writes at any input rate, so every pass keeps its
+272 cycles.
 
 The order of the steps covers the hazards of the added logic:
 
