@@ -207,7 +207,7 @@ against the patched RTL, which needed no change.
      - The plan states the shift and why it cannot reach ``hit_ready``. A
        hit write always wins the store's port at edge 2, ``hit_ready``
        depends on the ingress alone, and pass 3 still ends 218 cycles
-       before the fit ends.
+       before the record is offered.
      - ``burst`` on the final revision with ``VETO_RATIO`` at reset, where
        the bench fails any low ``hit_ready`` outside the 4-cycle slot
    * - V4

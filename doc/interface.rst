@@ -418,10 +418,10 @@ The fitter takes the head of the queue at the edge after the entry is
 inserted, or at the edge after its previous fit ends, whichever is later.
 It starts the fit only if ``age + 321 <= 1024 - N`` at the take. Otherwise
 the entry is removed at its take edge and counted in ``FIT_DROPS``, and the
-next head can be taken at the edge after. Because
-a fit lasts 1,280 cycles and at most 321 hits can arrive in that time, every
-started fit reads an intact window, whatever backpressure or stall came
-before it.
+next head can be taken at the edge after. Because at most 321 hits can
+arrive in the 1,280 cycles from a take to its record's offer, and the fit
+reads its window within them, every started fit reads an intact window,
+whatever backpressure or stall came before it.
 
 A fit offers its record to the output FIFO exactly 1,280 cycles after its
 take. The record is written into the FIFO, and counted in ``RECORDS``, at
